@@ -4,7 +4,7 @@ Doubs-XBAR interface
 This is what a user of the slice sees: the pins of ``xbar_top``, the pins of
 the port partition ``xbar_port``, the cell format on the lanes, the credit
 messages, the registers, and what happens when requests meet on one address or
-resource. The plan (doc/plan.rst) explains why it is built this way.
+resource. The plan explains why it is built this way.
 
 Clocks and resets
 -----------------
@@ -135,14 +135,16 @@ while ``(sent - ret) mod 256 < LC_CREDITS``, and idle cells always.
 While the port is synchronized, at the end of a cell whose CRC-32 and header
 check both pass, the ingress:
 
-1. compares ``sent`` with its ``received[sdest]``. A difference g (mod 16, 1 to
-   4) means g cells were lost on the link: ``received[sdest]`` and
+1. compares ``sent`` with its ``received[sdest]``. A difference g (mod 16, not
+   0) means g cells were lost on the link: ``received[sdest]`` and
    ``freed[sdest]`` both advance by g, and the lost-cell counter counts one
-   event.
+   event. A line card that keeps to its credits never makes g larger than 4.
 2. takes ``ret`` as the egress's returned count.
 3. for a data cell to d: ``received[d]`` advances by 1. If the VOQ was full
-   (``received[d] - freed[d]`` was 4), the cell is dropped and ``freed[d]``
-   advances at once. Otherwise the cell is committed to VOQ d.
+   (``received[d] - freed[d]`` was 4 when word 0 arrived), the cell is dropped
+   and ``freed[d]`` advances at once. Otherwise the cell is committed to VOQ d.
+   The full test is made at word 0 and holds for the whole cell, even if a slot
+   frees meanwhile.
 
 A cell whose header check fails is dropped and counted, and its header is
 ignored. A cell whose CRC-32 fails is dropped and counted and its header is
@@ -160,19 +162,28 @@ After a core reset, or an rx or tx reset of the port, the port runs a
 handshake with the line card before any data cell moves:
 
 1. The egress sends only resync idle cells, with the true ``freed[d]`` in the
-   header and ``received[d]`` in the payload. The ingress drops every data cell.
+   header and ``received[d]`` in the payload. The ingress drops every data cell,
+   uncounted.
 2. The line card, on each resync cell, sets ``sent[d] = received[d]`` and its
    freed counts from the header, and sends only resync idle cells (its echo),
    with ``ret`` and ``recv`` true, until it receives a header without the flag.
-3. On the first good resync cell from the line card the egress sets its sent
+3. On the first good resync cell from the line card that arrives at least
+   1,024 core cycles (910 ns) after the resync began, the egress sets its sent
    count to ``recv`` and its returned count to ``ret``, and from then on sends
    unflagged cells. The ingress accepts data cells again, and only from
    unflagged cells. Later resync cells from the line card are ignored.
 4. The line card, on the first unflagged header after its echo, returns to
    normal operation.
 
+The wait in step 3 keeps a stale echo out. After a handshake the line card
+goes on sending flagged cells for one round trip, and a new resync that began
+within that time would otherwise take one of them, with an old ``recv``, as
+its echo. The line card must answer a resync cell within 500 ns, so 910 ns
+covers every echo in flight from an earlier handshake.
+
 The line card does not start a resync of its own. A line card reset is
-followed by an rx reset of its port.
+followed by an rx reset of its port. While a tx or core reset lasts the
+transmit lanes are idle (valid low, data 0), and they start with a marker.
 
 Partition ``xbar_port``
 -----------------------
@@ -280,21 +291,21 @@ Registers
 APB accesses are 32 bits wide. Counters are 16 bits, stop at 16'hFFFF, and
 are cleared by a write of any value.
 
-=============== ========= ====== =====================================================
-address         name      access meaning
-=============== ========= ====== =====================================================
-0x000           ID        RO     32'h5842_0001
-0x004           LC_CREDIT RW     [7:0] line card receive credits, reset 16
-0x008           STATUS    RO     [7:0] deskew locked, [15:8] resync in progress, by port
-0x100+0x20N+0x0 RX_CELLS  RW1C   port N data cells committed
-0x100+0x20N+0x4 TX_CELLS  RW1C   port N data cells sent
-0x100+0x20N+0x8 CRC_ERR   RW1C   port N cells dropped for CRC-32
-0x100+0x20N+0xC HDR_ERR   RW1C   port N cells dropped for the header check
-0x100+0x20N+0x10 VOQ_DROP RW1C   port N data cells dropped for a full VOQ
-0x100+0x20N+0x14 LOST     RW1C   port N sent-count gaps recovered
-0x100+0x20N+0x18 LANE_ERR RW1C   port N lane overflows and markers out of line
-0x100+0x20N+0x1C RESERVED RO     0
-=============== ========= ====== =====================================================
+============= ========= ====== ===========================================================
+address       name      access meaning
+============= ========= ====== ===========================================================
+0x000         ID        RO     32'h5842_0001
+0x004         LC_CREDIT RW     [7:0] line card receive credits, reset 32
+0x008         STATUS    RO     [7:0] deskew locked, [15:8] resync in progress, by port
+0x100 + 0x20N RX_CELLS  RW1C   port N data cells committed
+0x104 + 0x20N TX_CELLS  RW1C   port N data cells sent
+0x108 + 0x20N CRC_ERR   RW1C   port N cells dropped for CRC-32
+0x10C + 0x20N HDR_ERR   RW1C   port N cells dropped for the header check
+0x110 + 0x20N VOQ_DROP  RW1C   port N data cells dropped for a full VOQ
+0x114 + 0x20N LOST      RW1C   port N sent-count gaps recovered
+0x118 + 0x20N LANE_ERR  RW1C   port N lane overflows and markers out of line, while locked
+0x11C + 0x20N RESERVED  RO     0
+============= ========= ====== ===========================================================
 
 RW1C here means that any write clears the counter. Other addresses below
 0x200 read 0; an address of 0x200 or above gives ``apb_pslverr``.

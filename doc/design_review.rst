@@ -1,0 +1,241 @@
+Doubs-XBAR design review
+========================
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. Each finding below was worked through the
+plan as it then stood, step by step, and the plan now carries every fix. A
+second reading of the fixed plan by hand gave five more cases, S1 to S5, which
+were fixed the same way. The last columns name the testbench run or the
+physical check that must show each fix holds, and its status.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 14 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Output 6 has one credit left and inputs 2 and 5 request it. The credit
+       was tested at the grant but taken at the accept, and the output was
+       held only during the transfer, so it grants input 2 in one cycle and
+       input 5 in the next. Both accept, the counter reaches -1 and a 33rd cell
+       enters a 32-cell buffer while two transfers meet at one mux.
+     - high
+     - The grant takes the credit and reserves the output, and a declined
+       grant returns both. Grant and accept overlap the last two cycles of a
+       transfer, so transfers still run every four cycles.
+     - model, hotspot
+     - fix in the specification; test planned
+   * - R2
+     - At depth 8 the deskew must take 12 ns of skew. The late lane's marker
+       lands at 12 ns and is seen after two synchronizer flops at about
+       14.5 ns. A registered lock pops at 16.3 ns, but the early lane
+       overwrote its marker at 16 ns. A write side that waited on a stale full
+       flag would drop a word instead.
+     - high
+     - Lane writes never wait. Lock and the first pop happen on the edge after
+       the second synchronizer flop. The specification derives the 3.5 ns
+       against the 4 ns of the two spare words.
+     - skew, Gray-bus delay table at both corners
+     - fix in the specification; test planned
+   * - R3
+     - Port 3's lane FIFOs are empty at pointer 8. An rx reset alone returns
+       the write pointers to 0, and the still locked core side reads eight
+       stale words, so an old cell passes its CRC and enters its VOQ twice. A
+       tx reset alone sends the last two cells again.
+     - high
+     - Each FIFO is reset when either side is, with each reset synchronized
+       into the other clock. An rx reset drops lock and abandons the partial
+       cell, and a tx reset stops the egress taking cells.
+     - reset_rx, reset_tx, reset_core
+     - fix in the specification; test planned
+   * - R4
+     - A core reset alone clears the VOQs and restarts the freed counts at 0
+       while the line card still counts 9 sent against 7 freed. It stops
+       sending to that destination for good, or overruns the VOQ if it reads
+       the wrap as nine frees.
+     - high
+     - After a reset that clears credit state the port resynchronizes with
+       flagged idle cells carrying the true counts. The ingress drops data
+       until the line card's echo.
+     - model, reset_core
+     - fix in the specification; test planned
+   * - R5
+     - A cell with a bad header check loses its VOQ credit until an rx reset,
+       which does not touch the core-side counts, so at a bit error rate of
+       1e-12 a loaded VOQ loses all four credits within hours. A tx reset
+       discards cells already charged to the line card, and a full-VOQ drop
+       keeps its credit.
+     - high
+     - Every ingress header carries the line card's sent count for one
+       destination in rotation, and a gap against the received count is
+       reported freed. A full-VOQ drop is reported freed at once.
+     - model, errors
+     - fix in the specification; test planned
+   * - R6
+     - With a marker every 256 lane cycles, always between cells, 255 cycles
+       remain and three of them can hold no cell. No port can exceed 63 of
+       63.75 cells (98.8%), so the throughput figure can never reach 99%.
+     - medium
+     - A marker after every 64 cell slots, a period of 257 lane cycles. Line
+       rate is one cell per 8.03 ns.
+     - workload (throughput_pct at least 99)
+     - fix in the specification; test planned
+   * - R7
+     - Four credits per VOQ exactly cover a 256 ns loop, but about 65 ns of it
+       lies inside the slice, including two queued idle cells in the tx FIFO,
+       and freed credits ride together in one header. The port falls below
+       line rate.
+     - medium
+     - The loop is budgeted at 192 ns, keeping one credit spare. The egress
+       queues an idle cell only when the tx FIFO holds less than one cell. The
+       specification splits the loop into 65 ns for the slice and 125 ns for
+       the line card.
+     - workload, with the line card model at its full share
+     - fix in the specification; test planned
+   * - R8
+     - The SRAM's 212 signal pins lie on one 33.6 um edge. Turned R90 to face
+       the centre it is 33.6 um wide, so four per port need 134 um under a
+       115 um partition and sixteen per row need 538 um in a 510 um die. Over
+       the SRAMs M6 alone needs 131 um of height for the buses, not 110 um.
+     - medium
+     - The SRAMs stay upright, each pair R0 and MY with the pins facing
+       across a narrow channel. The band is 2 x (33.6 um plus halos) plus
+       about 56 um of bus region, about 140 um.
+     - floorplan check in CI, top placement and global route with no overflow
+     - fix in the specification; test planned
+   * - R9
+     - RX data is held 100 ps after rx_clk at the pin. With 150 ps of rx clock
+       insertion at the input register, hold slack is about -58 ps on all 132
+       data inputs of every partition, and -258 ps at the 350 ps limit.
+     - medium
+     - The lane input registers sit on the first level of the rx clock next to
+       the pins, at most 80 ps of insertion. Any shortfall is met with delay
+       cells on the inputs.
+     - sign-off hold at the fast corner on the rx ports, clock insertion
+       report per rx clock
+     - fix in the specification; test planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 14 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - Output 3 is blocked and port 0's VOQ 3 holds four cells (received 9,
+       freed 5). An rx reset of port 0 keeps the VOQ, but the resync cells
+       carry only the freed count, so the line card restarts at sent 5 and
+       sees four free slots. Its next four cells are dropped and reported
+       freed, and once the old cells leave it holds eight credits for four
+       slots. The egress has the same fault when the line card still holds
+       cells.
+     - high
+     - Resync cells from the slice carry the received counts in the payload,
+       and the line card's echo carries its received and returned counts.
+       Each sender restarts its sent count from the receiver's received count.
+     - resync, reset_rx, reset_tx, model
+     - fix in the specification; test planned
+   * - S2
+     - Port 2's egress is taking a cell when p2_tx_rst_n falls just before a
+       core_clk edge. With an unsynchronized assertion the reset reaches the
+       synchronous-reset flops as data inside their setup window, so a word
+       counter and a request flop can disagree, or the output buffer's read
+       pointer can take part of an increment. That buffer is not reset, so it
+       skips or repeats cells until a core reset. An rx reset meeting an
+       ingress commit has the same hazard.
+     - high
+     - Every reset is synchronized into every domain that uses it, for
+       assertion as well as release, and each FIFO side is reset by either
+       side's reset, each synchronized on its own.
+     - reset_tx, reset_rx (reset edge swept across the core_clk period),
+       sign-off clock-domain crossing check
+     - fix in the specification; test planned
+   * - S3
+     - After a core reset every count is 0, and flagged cells keep reaching
+       the line card for a round trip. On the first the line card sets sent to
+       0 and sends four cells to the blocked output 3. The next flagged cell
+       still says freed 0, so the line card sets sent back to 0 and sends four
+       more, and eight cells arrive for four slots.
+     - high
+     - A full handshake. The line card sends only flagged idle cells until it
+       receives an unflagged header, and the ingress takes data only from
+       unflagged cells after the echo.
+     - resync, reset_core, model
+     - fix in the specification; test planned
+   * - S4
+     - A burst error changes a cell's destination from A to B and the 8-bit
+       header check still passes. The CRC-32 fails, so the cell is dropped,
+       but a slot of VOQ B is reported freed. B's freed count stays one too
+       high, the line card sees five credits for four slots, and a fifth cell
+       is dropped whenever B congests.
+     - high
+     - A cell whose CRC-32 fails has its whole header ignored, destination and
+       credit fields included. Its credit comes back through the sent count of
+       a later good cell.
+     - errors
+     - fix in the specification; test planned
+   * - S5
+     - At depth 8 and 12 ns of skew the pop comes at about 13.8 to 15.4 ns and
+       the early lane reuses the entry at 16 ns, so no data is lost. The read
+       pointer needs two rx_clk flops to return, so the write side sees only
+       pops before about 12 ns and flags overflow on every word at any skew
+       above about 10 ns.
+     - medium
+     - Overflow is detected in core_clk at the pop, when a lane's
+       synchronized write pointer is more than DESKEW_DEPTH ahead of its read
+       pointer. The returned read pointer is not used for it.
+     - skew
+     - fix in the specification; test planned
+
+Found while writing the specification
+-------------------------------------
+
+Two more faults came up while the specification was written from the fixed
+plan. They are worked the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 14 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A handshake ends and the slice sends unflagged headers, but the line
+       card goes on echoing flagged cells for one round trip. A tx reset of
+       the same port within that time starts a new resync, and one of the old
+       echoes is taken as its answer. The egress restarts from a received
+       count that misses the k data cells sent in between, so it overruns the
+       line card by k cells or stalls for good.
+     - high
+     - The slice accepts an echo only 1,024 core cycles (910 ns) after the
+       resync began. The line card answers within 500 ns, so every old echo
+       has arrived by then.
+     - resync (tx reset within one loop time after a handshake)
+     - fix in the specification; test planned
+   * - P2
+     - The egress loop is about 174 ns, which holds 22 cells at line rate, but
+       the line card receive credit reset to 16. A port left at its reset
+       value could not send at line rate.
+     - medium
+     - LC_CREDIT resets to 32.
+     - apb (reset value), workload
+     - fix in the specification; test planned

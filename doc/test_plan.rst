@@ -1,0 +1,244 @@
+Doubs-XBAR test plan
+====================
+
+The top testbench drives ``xbar_top`` only at its pins. Eight line card models
+sit on the lanes, an APB master on the register port, and a scoreboard follows
+every cell from the rx pins of its input to the tx pins of its output. The
+bench is written from the specification (the plan and the interface document)
+and not from the RTL, and each run passes only if the simulator ends with no
+error and no failed assertion.
+
+Testbench
+---------
+
+The bench runs core_clk at 0.888 ns, every lane and tx clock at 2.0 ns and
+pclk at 10 ns. Each rx lane clock has its own phase, drawn at random unless a
+run sets it, and each lane's data can be delayed against the others in steps
+of 50 ps. Every run takes a seed and prints it.
+
+Each line card model does what the interface document asks of a line card:
+
+* It sends a marker on all four lanes every 257 lane cycles and fills each of
+  the 64 slots between with a data cell when it has one and a credit for its
+  destination, or else with an idle cell.
+* It keeps one queue per destination, counts its sent and freed cells per VOQ
+  and sends a cell only while fewer than four are outstanding. In each slot it
+  picks uniformly among the destinations that it holds a cell and a credit for.
+* Its header carries the sent count of a different destination in each cell,
+  in rotation over the eight.
+* It receives the egress cells, checks their markers, CRC-32 and header check,
+  frees each data cell after a set delay, and returns its freed and received
+  counts. It offers 32 receive credits, and the bench writes LC_CREDIT to 32
+  before traffic starts.
+* It runs the resynchronization handshake as the interface document gives it,
+  and drops an egress cell that a reset cuts short, relocking on the next
+  marker.
+* Its reaction time is its share of the VOQ loop, 125 ns from the last word of
+  an egress cell at the tx pins to the first word of a cell that uses the new
+  credit at the rx pins, unless a run sets it.
+* On request it corrupts a cell's payload, header or CRC-32, sends beyond its
+  credit, or damages a marker on one lane.
+
+Every data cell carries in its payload its input port, its destination and a
+sequence number for its flow (one input to one output), which the slice passes
+unchanged.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - run
+     - drives
+     - checks
+   * - workload
+     - Uniform random traffic at line rate on all eight ports for 60 us, the
+       first 10 us as warm-up. Every line card is saturated and takes its full
+       125 ns share of the VOQ loop. Lane phases are random.
+     - The scoreboard rules below. Prints ``FIGURE throughput_pct X``, the
+       lowest over the eight ports and both directions of the data cells
+       carried after warm-up as a percentage of the non-marker slots, which
+       must be at least 99. Writes the activity for power analysis.
+   * - skew
+     - Lane skew of (DESKEW_DEPTH - 2) x 2 ns (12 ns at depth 8) between the
+       earliest and the latest lane of each port, with independent lane
+       phases. The latest lane's clock is placed just after a core_clk edge
+       (worst phase), with the start phase stepped over 16 points of the core
+       period and each held for 2 us of traffic. Which lane is latest differs
+       between ports. One port then gets 14 ns of skew.
+     - No word lost or repeated, every port locks on its first marker, LANE_ERR
+       stays 0 at the tolerance (S5), and line rate is carried. At 14 ns the
+       port commits no damaged cell and either stays unlocked or counts lane
+       errors.
+   * - reset_core
+     - ``core_rst_n`` alone in mid-traffic, held 20 ns, at several phases. An
+       APB write during the reset, and an APB access and a cell on every port
+       in the first cycle after the reset ends.
+     - Losses exactly as the specification lists. Every port resynchronizes and
+       then carries line rate with VOQ_DROP at 0. The APB write waits and is
+       applied to the reset registers, and the later access completes.
+   * - reset_rx
+     - ``pN_rx_rst_n`` alone on each port in turn, mid-cell and between cells,
+       with its edge swept across the core_clk period around an ingress commit
+       (S2). Some VOQs of the port are full behind a blocked output (S1). A
+       marker in the first lane cycle after the reset ends.
+     - No stale word is read and no cell is duplicated. The partial cell is
+       lost and not counted, LANE_ERR does not move, the VOQs keep their
+       cells, and other ports are undisturbed. After the handshake the line card has exactly the credits
+       of the free slots. The port locks on the first marker that all four
+       lanes take after their synchronizers release them, and otherwise one
+       marker period later.
+   * - reset_tx
+     - ``pN_tx_rst_n`` alone on each port in turn, during a take from the
+       output buffer and during a cell on the lanes, with its edge swept across
+       the core_clk period (S2). The line card's buffer holds cells at the
+       time (S1).
+     - The output buffer keeps its cells and no cell is skipped or repeated.
+       Losses exactly as listed. The egress sent count restarts from the line
+       card's received count, and the line card is never sent more than its
+       credits. The tx lanes are idle during the reset and start with a marker
+       in the first cycle after it.
+   * - reset_apb
+     - ``presetn`` alone during traffic and during APB reads and writes, and
+       an access in the first pclk cycle after it ends.
+     - No cell lost, registers and counters keep their values, and the first
+       access after the reset completes correctly. An abandoned write has
+       either taken effect or not.
+   * - hotspot
+     - All eight inputs send to output 6 while its line card withholds credit,
+       so its output buffer fills. The arbiter's counter for output 6 is held
+       at 1 with several inputs requesting, then at 0. The other outputs get
+       traffic from the same inputs. Then the line card releases its credit.
+     - Never two inputs granted output 6 in one cycle and never two transfers
+       at its mux. At a count of 1 exactly one transfer starts, at 0 none.
+       The buffer never holds more than 32 cells and each input is served
+       within eight grants. Traffic to the other outputs keeps flowing, and
+       nothing is lost after the release.
+   * - errors
+     - CRC-32 errors on data and idle cells, header check errors, a cell whose
+       destination is changed with a header check that still passes and a
+       CRC-32 that fails (S4), gaps of 1 to 4 lost cells to one VOQ, a line
+       card overrunning a full VOQ behind a blocked output, and a marker out
+       of line on one lane. Then line rate traffic resumes.
+     - Exactly the damaged and overrun cells are lost, and the cells up to the
+       next marker after the lane error. CRC_ERR, HDR_ERR, VOQ_DROP, LOST and
+       LANE_ERR step as the specification says. The line card holds four
+       credits per VOQ again once the sent counts have come round, and the
+       throughput over the last 20 us is at least 99%.
+   * - apb
+     - Every register and counter, each counter driven by its event. Writes
+       and events in the same cycle, reads and events in the same cycle, and
+       addresses outside the map.
+     - Values as the interface document gives them, LC_CREDIT resetting to 32,
+       saturation at 16'hFFFF, clear by any write, a write winning over an
+       event, a read returning the value before the event, 0 from unused
+       addresses below 0x200 and ``apb_pslverr`` from 0x200 up.
+   * - resync
+     - Directed handshakes: an rx reset with a full VOQ behind a blocked output
+       (S1), a tx reset while the line card holds cells (S1), a core reset
+       with output 3 blocked while flagged cells arrive for a whole round trip
+       (S3), a second reset during a handshake, and a tx reset within one loop
+       time after a handshake ends.
+     - Counts on both sides as the specification gives them. No VOQ overflows,
+       the line card is never sent more than its credits, and every port
+       returns to line rate.
+   * - model
+     - Every counterexample of the two Murphi models (credit messages with
+       drops and resets, and the arbiter pipeline), replayed at the lanes on
+       two inputs and two outputs. Each is a case file in tests/cases/.
+     - The outcome that the specification gives for that sequence. The run
+       fails if a listed case file is missing.
+
+Scoreboard
+----------
+
+The scoreboard keeps, for every flow, the sequence numbers sent and those
+received. A run passes only if these rules hold:
+
+* No cell is lost, duplicated or reordered within its flow, except for the
+  losses below.
+* The only losses are those the specification lists for the events that the
+  run caused: the damaged cells, the overrun cells, the cells between a lane
+  error and the next marker, and for each reset the cells in its row of the
+  reset table. A loss may not be followed later by the lost cell.
+* A cell within two synchronizer cycles of a reset edge may be carried or
+  lost, and the scoreboard accepts either. Every other cell has one allowed
+  outcome.
+* Every carried cell arrives with its payload unchanged, the right source in
+  its header, a good header check and a good CRC-32.
+* At the end of every run the traffic stops and the bench waits until the
+  slice drains. Every VOQ and output buffer is then empty, every arbiter
+  counter is back at 32, every line card holds all four credits of every VOQ,
+  and the egress has no cell outstanding. This shows that no credit was lost
+  or created.
+* The counters read over APB at the end equal the events the bench caused.
+
+Assertions
+----------
+
+These assertions run in every run. The fixed latencies are checked without
+contention, and the bench reports the largest value it saw.
+
+========================================================= ==========================
+assertion                                                 bound
+========================================================= ==========================
+request at the arbiter to word 0 in the output buffer     at most 10 cycles (plan 6)
+freed output cell to its credit counted                   at most 4 cycles
+credit test and grant of one output                       1 cycle
+arbiter credit counter                                    0 to 32
+inputs on one output, transfers at one mux                at most one
+``egr_valid`` after ``egr_take`` in cycle t               exactly t+3 to t+6
+``egr_take``                                              at most one in 4 cycles
+``ing_commit``                                            with or after word 3,
+                                                          before the next word 0
+ingress words while rx or core logic is in reset          none
+``egr_take`` while tx or core logic is in reset           none
+``apb_pready`` while core logic is in reset               low
+deskew pop after the late lane's pointer leaves the       next core_clk edge
+second synchronizer flop
+Gray pointer change per step                              one bit
+tx markers                                                all four lanes, every 257
+                                                          lane cycles
+========================================================= ==========================
+
+Second review cases
+-------------------
+
+Each case of the second review has a directed check, placed in the run that
+already sets up its conditions.
+
+==== ============ ==============================================================
+case run          directed check
+==== ============ ==============================================================
+S1   resync,      After an rx reset with VOQ 3 of port 0 full (received 9,
+     reset_rx,    freed 5) the line card sets its sent count to 9 and sends
+     reset_tx     nothing to output 3 until the stored cells leave. After a tx
+                  reset the egress resumes from the line card's received count.
+S2   reset_tx,    The reset edge is swept in 50 ps steps across the core_clk
+     reset_rx     period around a take and a commit. The output buffer neither
+                  skips nor repeats a cell, and the credits balance at the end.
+S3   resync       After a core reset with output 3 blocked, flagged cells keep
+                  reaching the line card for a round trip. At most four cells
+                  ever reach VOQ 3 and VOQ_DROP stays 0.
+S4   errors       A cell's destination is changed from 2 to 5 with a passing
+                  header check and a failing CRC-32. Neither VOQ 2 nor VOQ 5
+                  is freed by it, and the credit returns to VOQ 2 through a
+                  later sent count.
+S5   skew         At 12 ns of skew at depth 8, LANE_ERR stays 0 for the whole
+                  run while no word is lost.
+==== ============ ==============================================================
+
+The RTL simulation shows the synchronizer's cycles but neither the 700 ps of
+the pointer buses nor metastability. The Gray-bus delay table at both corners
+covers the first, and the sign-off clock-domain crossing check confirms that
+no reset or pointer crosses without its synchronizer.
+
+Other checks
+------------
+
+A scan shift simulation through every chain and a short four-state
+simulation, in which no control output is unknown after reset, run as
+separate scripts. A mutant that survives the runs gets a sharper check in the
+run that should have caught it, and the design is not changed to remove it.
