@@ -71,8 +71,9 @@ Data path
 ---------
 
 A cell enters at the lane pins. Each lane has an input register at the pins
-and a lane FIFO of DESKEW_DEPTH words (8 planned, 6 to 12 accepted) of 33
-bits, which holds the data and a marker flag. The deskew, on core_clk, pops
+and a lane FIFO of DESKEW_DEPTH words of 33 bits, which holds the data and a
+marker flag. The depth was planned at 8, with 6 to 12 accepted, and is 12 (see
+Partition size). The deskew, on core_clk, pops
 the four lanes together as one 128-bit word. The ingress computes the CRC-32
 and the header check at 128 bits a cycle, keeps the VOQ accounting, writes the
 cell's words into the input buffer and commits the cell after its last word.
@@ -86,8 +87,11 @@ macro.
 The egress takes a cell from its output buffer when the line card has credit
 and the tx FIFO has room for a whole cell. It rewrites the header with the
 source port, the freed counts and its sent count, adds the CRC-32, and writes
-the tx FIFO (8 words of 128 bits). The tx lanes read the FIFO on tx_clk, start
-a cell in a slot only if a whole cell is there, and insert the markers. The
+the tx FIFO (four cells of four 128-bit words). The tx lanes read the FIFO on
+tx_clk, start a cell in a slot only if a whole cell is there, and insert the
+markers. A FIFO entry is freed only after the cell's last word has left on the
+lanes and the read pointer has crossed back, about 18 ns, so the planned two
+cells (8 words) carried only 67% of line rate, and four carry all of it. The
 egress writes an idle cell only when the tx FIFO holds less than one cell, so
 a freed count never waits behind queued idle cells.
 
@@ -237,7 +241,8 @@ Lane deskew timing
 The PHY cannot be stalled, so a lane FIFO's write side never waits. Each lane
 has its own recovered clock at 500 MHz, with any phase, and the lanes of a
 port arrive with up to (DESKEW_DEPTH - 2) x 2 ns of skew, which is 12 ns at
-the planned depth of 8.
+the planned depth of 8 and 20 ns at the depth of 12 that we build. The example
+below uses depth 8.
 
 The hazard is the early lane. It writes word n at time 0 and reuses that entry
 for word n + 8 at 16 ns. The late lane writes its word n at up to 12 ns, and
@@ -450,9 +455,15 @@ test_clk. The muxes for core_clk and pclk sit at the southwest corner, and
 those for the rx and tx clocks at each partition's pins. The slice has 20 scan
 chains, two through each partition and four through the top.
 
-Each port has five asynchronous FIFOs (four lane FIFOs and the tx FIFO), each
-with a Gray write pointer and a Gray read pointer, which makes 80 pointer
-crossings in the slice. A pointer counts modulo twice the depth. For an even
+Each port has five asynchronous FIFOs (four lane FIFOs and the tx FIFO). The
+tx FIFO has a Gray write pointer into tx_clk and a Gray read pointer back into
+core_clk. A lane FIFO has only its Gray write pointer into core_clk, because
+its write side never waits and its overflow is judged at the pop (S5 in the
+design review), so no read pointer needs to go back. That makes six pointer
+buses a port and 48 in the slice. The requirements count 80, which included
+the 32 lane read pointers that the first plan used for the overflow flag.
+Every pointer that crosses is Gray-coded. A pointer counts modulo twice the
+depth. For an even
 depth that is not a power of two we use the centre slice of the reflected Gray
 code, so the wrap also changes one bit. Each pointer bus has a data path of at
 most 700 ps, clock latency excluded, at both corners, and a hold false path.

@@ -95,7 +95,7 @@ module xbar_apb (
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) pready |-> psel && penable)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pready |-> psel && penable)
     else $error("pready outside an access phase");
 `endif
 

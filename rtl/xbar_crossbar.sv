@@ -126,11 +126,11 @@ module xbar_crossbar (
     end
 
 `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n) active |-> $onehot(select))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> $onehot(select))
       else $error("output %0d select is not one-hot", d);
-    assert property (@(posedge clk) disable iff (!rst_n) active |-> broadcast_valid[select_source])
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> broadcast_valid[select_source])
       else $error("output %0d selected input %0d with no word", d, select_source);
-    assert property (@(posedge clk) disable iff (!rst_n) start_delay2 |-> !active || word == 2'd3)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_delay2 |-> !active || word == 2'd3)
       else $error("output %0d started a transfer over the running one", d);
 `endif
   end

@@ -170,9 +170,9 @@ module xbar_deskew
 
 `ifndef SYNTHESIS
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    pop_only_when_not_empty : assert property (@(posedge clk) disable iff (!rst_n)
+    pop_only_when_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       pop[lane] |-> not_empty[lane]);
-    read_pointer_is_gray : assert property (@(posedge clk) disable iff (!rst_n)
+    read_pointer_is_gray : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $countones(read_gray[lane] ^ $past(read_gray[lane])) <= 1);
   end
 `endif

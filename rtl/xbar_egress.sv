@@ -292,11 +292,11 @@ module xbar_egress
   end
 
 `ifndef SYNTHESIS
-  take_with_room_and_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  take_with_room_and_credit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     take |-> cells_in_flight < CELL_POINTER_WIDTH'(TX_CELLS)
              && 8'(sent - line_returned) < cfg_lc_credits);
 
-  words_in_whole_cells : assert property (@(posedge clk) disable iff (!rst_n)
+  words_in_whole_cells : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (egr_valid |-> !idle_word));
 `endif
 

@@ -340,11 +340,11 @@ module xbar_ingress
   end
 
 `ifndef SYNTHESIS
-  commit_with_last_word : assert property (@(posedge clk) disable iff (!rst_n)
+  commit_with_last_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ing_commit |-> ing_valid && ing_word == 2'd3);
 
   for (genvar voq = 0; voq < 8; voq++) begin : g_check
-    voq_never_over_full : assert property (@(posedge clk) disable iff (!core_rst_n)
+    voq_never_over_full : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       4'(received[voq] - freed[voq]) <= 4'd4);
   end
 `endif

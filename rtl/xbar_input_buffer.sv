@@ -104,9 +104,9 @@ module xbar_input_buffer (
   );
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) read_start |-> !read_active)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_start |-> !read_active)
     else $error("transfer started while the last one is still being read");
-  assert property (@(posedge clk) disable iff (!rst_n) ing_commit |-> !ing_valid || ing_word == 2'd3)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ing_commit |-> !ing_valid || ing_word == 2'd3)
     else $error("commit with a word other than the last");
 `endif
 

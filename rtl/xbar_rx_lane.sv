@@ -75,7 +75,7 @@ module xbar_rx_lane
   end
 
 `ifndef SYNTHESIS
-  write_pointer_is_gray : assert property (@(posedge clk) disable iff (!rst_n)
+  write_pointer_is_gray : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(write_pointer ^ $past(write_pointer)) <= 1);
 `endif
 

@@ -1157,11 +1157,11 @@ module xbar_top (
       counted_history <= {counted_history[1:0], u_arbiter.credit_counted[d]};
     end
 
-    assert property (@(posedge core_clock) disable iff (!arbiter_reset_n)
+    assert property (@(posedge core_clock) disable iff (arbiter_reset_n !== 1'b1)
         solo_history[9] |-> (|(source_history[9] & written_recent)))
       else $error("output %0d: uncontended request not written within 10 cycles", d);
 
-    assert property (@(posedge core_clock) disable iff (!arbiter_reset_n)
+    assert property (@(posedge core_clock) disable iff (arbiter_reset_n !== 1'b1)
         freed_history[3] |-> |{u_arbiter.credit_counted[d], counted_history[2:0]})
       else $error("output %0d: freed cell not counted within 4 cycles", d);
   end

@@ -122,16 +122,16 @@ module xbar_tx_fifo #(
   assign read_data = words[{read_count[SLOT_WIDTH-1:0], read_word}];
 
 `ifndef SYNTHESIS
-  read_only_whole_cells : assert property (@(posedge tx_clk) disable iff (!tx_rst_n)
+  read_only_whole_cells : assert property (@(posedge tx_clk) disable iff (tx_rst_n !== 1'b1)
     read_done |-> cell_ready);
 
-  write_pointer_is_gray : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  write_pointer_is_gray : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     $countones(write_gray ^ $past(write_gray)) <= 1);
 
-  read_pointer_is_gray : assert property (@(posedge tx_clk) disable iff (!tx_rst_n)
+  read_pointer_is_gray : assert property (@(posedge tx_clk) disable iff (tx_rst_n !== 1'b1)
     $countones(read_gray ^ $past(read_gray)) <= 1);
 
-  never_overfilled : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  never_overfilled : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     POINTER_WIDTH'(write_count - cells_read) <= POINTER_WIDTH'(CELLS));
 `endif
 
