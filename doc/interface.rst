@@ -146,6 +146,10 @@ check both pass, the ingress:
    The full test is made at word 0 and holds for the whole cell, even if a slot
    frees meanwhile.
 
+The line card does the same with the egress header's ``sent``. A gap against
+its own received count means egress cells were lost on the way, and it
+counts them as received and freed, so they come back in ``ret``.
+
 A cell whose header check fails is dropped and counted, and its header is
 ignored. A cell whose CRC-32 fails is dropped and counted and its header is
 ignored too, even when the header check passes, because a corrupted

@@ -108,6 +108,13 @@ four cycles. Taking the credit at the grant matters: if it were taken at the
 accept, an output with one credit left could grant two inputs in successive
 cycles and receive a 33rd cell.
 
+An input requests only while it is free to accept in the next cycle, that is
+while it holds no grant and is not starting or reading a cell. The model
+checker found that an input busy with back-to-back transfers to one output,
+if it kept requesting, could take every grant of another output and decline
+it, and since the round-robin pointer moves only on an accept, that output's
+other inputs would wait for ever.
+
 ===== ==================================================== ================
 cycle step                                                 place
 ===== ==================================================== ================

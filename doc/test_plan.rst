@@ -54,7 +54,7 @@ Runs
      - drives
      - checks
    * - workload
-     - Uniform random traffic at line rate on all eight ports for 60 us, the
+     - Uniform random traffic at line rate on all eight ports for 70 us, the
        first 10 us as warm-up. Every line card is saturated and takes its full
        125 ns share of the VOQ loop. Lane phases are random.
      - The scoreboard rules below. Prints ``FIGURE throughput_pct X``, the
@@ -62,12 +62,12 @@ Runs
        carried after warm-up as a percentage of the non-marker slots, which
        must be at least 99. Writes the activity for power analysis.
    * - skew
-     - Lane skew of (DESKEW_DEPTH - 2) x 2 ns (12 ns at depth 8) between the
+     - Lane skew of (DESKEW_DEPTH - 2) x 2 ns (20 ns at depth 12) between the
        earliest and the latest lane of each port, with independent lane
        phases. The latest lane's clock is placed just after a core_clk edge
        (worst phase), with the start phase stepped over 16 points of the core
        period and each held for 2 us of traffic. Which lane is latest differs
-       between ports. One port then gets 14 ns of skew.
+       between ports. One port then gets 22 ns of skew.
      - No word lost or repeated, every port locks on its first marker, LANE_ERR
        stays 0 at the tolerance (S5), and line rate is carried. At 14 ns the
        port commits no damaged cell and either stays unlocked or counts lane
@@ -226,7 +226,7 @@ S4   errors       A cell's destination is changed from 2 to 5 with a passing
                   header check and a failing CRC-32. Neither VOQ 2 nor VOQ 5
                   is freed by it, and the credit returns to VOQ 2 through a
                   later sent count.
-S5   skew         At 12 ns of skew at depth 8, LANE_ERR stays 0 for the whole
+S5   skew         At 20 ns of skew at depth 12, LANE_ERR stays 0 for the whole
                   run while no word is lost.
 ==== ============ ==============================================================
 

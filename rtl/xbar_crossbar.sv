@@ -47,14 +47,6 @@ module xbar_crossbar (
     end
   end
 
-`ifndef SYNTHESIS
-  logic [7:0] broadcast_valid;
-
-  always_ff @(posedge clk) begin
-    broadcast_valid <= rst_n ? source_valid : 8'd0;
-  end
-`endif
-
   // Output side
   // The start is delayed two cycles so that the select is loaded in the edge
   // before word 0 reaches the broadcast register.
@@ -128,7 +120,7 @@ module xbar_crossbar (
 `ifndef SYNTHESIS
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> $onehot(select))
       else $error("output %0d select is not one-hot", d);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> broadcast_valid[select_source])
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> |($past(source_valid) & (8'd1 << select_source)))
       else $error("output %0d selected input %0d with no word", d, select_source);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_delay2 |-> !active || word == 2'd3)
       else $error("output %0d started a transfer over the running one", d);

@@ -64,6 +64,8 @@ module xbar_egress
 
   // The sent count is loaded at the end of a resync, and the credit test
   // needs two cycles to see it, so takes wait two cycles after synced rises.
+  // Idle cells stay flagged until then, so that no unflagged header carries
+  // the sent count from before the resync.
   logic [1:0] synced_delay;
   logic       take_allowed;
 
@@ -128,9 +130,9 @@ module xbar_egress
     if (take || start_idle) begin
       cell_sent    <= sent;
       cell_freed   <= freed;
-      cell_payload <= (start_idle && !synced) ? received : '0;
+      cell_payload <= (start_idle && !take_allowed) ? received : '0;
       cell_idle    <= start_idle;
-      cell_resync  <= start_idle && !synced;
+      cell_resync  <= start_idle && !take_allowed;
       cell_slot    <= cells_started[SLOT_WIDTH-1:0];
     end
   end
