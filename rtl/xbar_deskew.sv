@@ -105,7 +105,8 @@ module xbar_deskew
     assign pop[lane] = pop_together || (!locked && not_empty[lane] && !head_marker[lane]);
   end
 
-  // Overflow at the pop, checked a cycle later from the pointers of that pop
+  // Overflow at the pop, from the pointers of that pop. The compare and the
+  // flag each take a register, so the lock logic sees it two cycles later.
   logic [3:0]                    pop_q;
   logic [3:0][POINTER_WIDTH-1:0] write_position_q;
   logic [3:0][POINTER_WIDTH-1:0] read_position_q;
@@ -138,7 +139,13 @@ module xbar_deskew
       end
     end
 
-    assign overflow[lane] = pop_q[lane] && (distance > (POINTER_WIDTH + 1)'(DEPTH));
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        overflow[lane] <= 1'b0;
+      end else begin
+        overflow[lane] <= pop_q[lane] && (distance > (POINTER_WIDTH + 1)'(DEPTH));
+      end
+    end
   end
 
   // Lock and outputs

@@ -88,8 +88,17 @@ module xbar_port #(
     .rst_n_out (tx_rst_core_n)
   );
 
-  assign rx_path_rst_n = core_rst_n && rx_rst_core_n;
-  assign tx_path_rst_n = core_rst_n && tx_rst_core_n;
+  // Local core reset
+  // One flop at the pin, so the 2,000 reset loads hang off a register of our
+  // own and not off the port's budget from the top.
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  assign rx_path_rst_n = core_reset_n && rx_rst_core_n;
+  assign tx_path_rst_n = core_reset_n && tx_rst_core_n;
 
   // Receive lanes
   logic [3:0]                         rx_clk_pin;
@@ -122,7 +131,7 @@ module xbar_port #(
 
     xbar_reset_sync u_core_reset (
       .clk       (rx_clock[lane]),
-      .rst_n_in  (core_rst_n),
+      .rst_n_in  (core_reset_n),
       .rst_n_out (core_rst_lane_n)
     );
 
@@ -169,7 +178,7 @@ module xbar_port #(
 
   xbar_ingress u_ingress (
     .clk            (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_reset_n),
     .rst_n          (rx_path_rst_n),
     .tx_rst_n       (tx_rst_core_n),
     .word_valid     (deskew_valid),
@@ -257,7 +266,7 @@ module xbar_port #(
 
   xbar_reset_sync u_core_reset_tx (
     .clk       (tx_clock),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_reset_n),
     .rst_n_out (core_rst_tx_n)
   );
 
