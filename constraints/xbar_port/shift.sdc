@@ -1,0 +1,39 @@
+# Port partition, scan shift (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# While shifting, every clock root of the slice is test_clk: the top hands it
+# to the core_clk pin, and the lane and tx muxes here take it from test_clk.
+create_clock -name test_clk -period 10000 [get_ports {test_clk core_clk}]
+
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# Shift mode on
+# test_mode high selects test_clk at the lane and tx clock muxes.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high puts every scan flop on its SI input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Ports
+# A third of the shift cycle outside the partition, from the mean clock
+# arrival at the registers.
+set shift_inputs [all_inputs -no_clocks]
+set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports test_mode]]
+set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports scan_en]]
+set shift_outputs [all_outputs]
+set shift_edge [at_mean_arrival test_clk]
+set_input_delay {*}$shift_edge -max 3000 $shift_inputs
+set_input_delay {*}$shift_edge -min 0 $shift_inputs
+set_output_delay {*}$shift_edge -max 3000 $shift_outputs
+set_output_delay {*}$shift_edge -min 0 $shift_outputs

@@ -1,0 +1,44 @@
+# Slice top, scan shift (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# While shifting, test_clk drives every register: through the core_clk and
+# pclk muxes here, and through the lane and tx muxes in the partitions.
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# Shift mode on
+# test_mode high selects test_clk at every clock mux.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high puts every scan flop on its SI input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so they get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Ports
+# A third of the shift cycle outside the slice, from the mean clock arrival
+# at the registers. The functional clock pins carry no clock in this mode
+# and are timed as inputs.
+set shift_inputs [all_inputs -no_clocks]
+set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports test_mode]]
+set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports scan_en]]
+set shift_outputs [all_outputs]
+set shift_edge [at_mean_arrival test_clk]
+set_input_delay {*}$shift_edge -max 3000 $shift_inputs
+set_input_delay {*}$shift_edge -min 0 $shift_inputs
+set_output_delay {*}$shift_edge -max 3000 $shift_outputs
+set_output_delay {*}$shift_edge -min 0 $shift_outputs

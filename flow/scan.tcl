@@ -1,0 +1,264 @@
+# Scan insertion by database edits, shared by both levels
+
+namespace eval scan {}
+
+proc scan::net_of {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc scan::driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Drops a tie cell, and its net, once nothing reads it any more
+proc scan::drop_if_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return
+    }
+    set driver [scan::driver $net]
+    if {[llength [$net getITerms]] > 1} {
+        return
+    }
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc scan::reconnect {iterm net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    scan::drop_if_unread $old
+}
+
+# Every DFFHQN becomes the SDFH of the same size and threshold. SE goes to the
+# scan enable, and SI too until the chains are stitched, so that no timing
+# path runs through an unstitched SI.
+proc scan::swap_flops {scan_enable} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [scan::net_of $block $scan_enable]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+            lappend flops [$inst getName]
+        }
+    }
+    foreach name $flops {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            error "scan: no scan twin for $master"
+        }
+        set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+        if {$twin eq "NULL"} {
+            error "scan: no scan twin for $master"
+        }
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_flop findITerm $pin] connect $net
+            }
+        }
+        [$scan_flop findITerm SE] connect $enable
+        [$scan_flop findITerm SI] connect $enable
+    }
+    set swapped [llength $flops]
+
+    # Clock gates pass the clock while shifting
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    foreach inst $gates {
+        scan::reconnect [$inst findITerm SE] $enable
+    }
+    set gates [llength $gates]
+    utl::info FLW 901 "Scan: $swapped flops swapped for scan flops, $gates clock gates enabled by $scan_enable."
+}
+
+# The net that a flop's clock comes from, behind clock gates and buffers
+proc scan::clock_root {net} {
+    while {1} {
+        set driver [scan::driver $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+}
+
+# Serpentine order by rows, so that each link is short
+proc scan::by_place {flops} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / 1080}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
+# A synchronizer's stages follow each other, so that the first stage feeds
+# only the second, also through SI.
+proc scan::with_stages_together {flops} {
+    set block [ord::get_db_block]
+    set follows {}
+    foreach inst $flops {
+        set name [$inst getName]
+        if {[string first /stage2 $name] < 0} {
+            continue
+        }
+        set first [$block findInst [string map {/stage2 /stage1} $name]]
+        if {$first ne "NULL"} {
+            dict set follows $first $inst
+        }
+    }
+    set ordered {}
+    set second [dict values $follows]
+    foreach inst $flops {
+        if {$inst in $second} {
+            continue
+        }
+        lappend ordered $inst
+        if {[dict exists $follows $inst]} {
+            lappend ordered [dict get $follows $inst]
+        }
+    }
+    return $ordered
+}
+
+# Where to cut a list of flops near count, so that no first stage ends a part
+proc scan::cut {flops count} {
+    while {$count < [llength $flops] && [string first /stage1 [[lindex $flops [expr {$count - 1}]] getName]] >= 0} {
+        incr count
+    }
+    return $count
+}
+
+# Chains from the placed flops, one for each scan_in and scan_out bit.
+# Domains are kept whole and joined by a lockup flop on the falling edge of
+# the launching clock, which gives the next domain half a shift cycle of hold.
+# Every chain starts and ends in the home domain.
+proc scan::stitch {chains home_domain lockup_master} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set lockup_flop [$db findMaster $lockup_master]
+
+    # Flops by clock domain
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set root [scan::clock_root [[$inst findITerm CLK] getNet]]
+            dict lappend domains [$root getName] $inst
+        }
+    }
+    if {![dict exists $domains $home_domain]} {
+        error "scan: no flops on $home_domain"
+    }
+
+    # Other domains whole, each to the shorter chain, then the home domain
+    set lengths [lrepeat $chains 0]
+    set members [lrepeat $chains {}]
+    foreach domain [lsort [dict keys $domains]] {
+        if {$domain eq $home_domain} {
+            continue
+        }
+        set flops [scan::with_stages_together [scan::by_place [dict get $domains $domain]]]
+        set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+        lset members $chain [concat [lindex $members $chain] [list $flops]]
+        lset lengths $chain [expr {[lindex $lengths $chain] + [llength $flops]}]
+    }
+    set rest [scan::with_stages_together [scan::by_place [dict get $domains $home_domain]]]
+    set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $rest]}]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        if {$chain == $chains - 1} {
+            set share [llength $rest]
+        } else {
+            set share [scan::cut $rest [expr {max(2, ($total + $chains - 1) / $chains - [lindex $lengths $chain])}]]
+        }
+        # Half of the share leads the chain and half ends it, so that both
+        # scan ports meet the same domain.
+        set own [lrange $rest 0 $share-1]
+        set head [scan::cut $own [expr {$share / 2}]]
+        set others [lindex $members $chain]
+        lset members $chain [concat [list [lrange $own 0 $head-1]] $others [list [lrange $own $head end]]]
+        set rest [lrange $rest $share end]
+    }
+
+    # Links
+    set lockups 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set from [scan::net_of $block "scan_in\[$chain\]"]
+        set length 0
+        set previous ""
+        foreach flops [lindex $members $chain] {
+            if {$previous ne "" && [llength $flops]} {
+                set lockup [odb::dbInst_create $block $lockup_flop "scan_lockup_${chain}_$lockups"]
+                lassign [$previous getLocation] x y
+                $lockup setLocation $x $y
+                $lockup setPlacementStatus PLACED
+                [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
+                [$lockup findITerm D] connect $from
+                set from [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+                [$lockup findITerm QN] connect $from
+                incr lockups
+            }
+            foreach inst $flops {
+                scan::reconnect [$inst findITerm SI] $from
+                set output [$inst findITerm QN]
+                set from [$output getNet]
+                if {$from eq "NULL"} {
+                    set from [odb::dbNet_create $block "[$inst getName]_scan"]
+                    $output connect $from
+                }
+                set previous $inst
+                incr length
+            }
+        }
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        $port disconnect
+        if {[llength [$from getBTerms]]} {
+            error "scan: chain $chain would end on another port"
+        }
+        $port connect $from
+        scan::drop_if_unread $old
+        utl::info FLW 902 "Scan: chain $chain has $length flops, ending at [$previous getName]."
+    }
+    global_connect
+    utl::info FLW 903 "Scan: $lockups lockup flops between clock domains."
+}

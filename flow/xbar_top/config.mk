@@ -1,0 +1,36 @@
+# Slice top: settings of the layout flow, by stage
+# TOP_INPUTS holds the netlist, constraints, partition views and floorplan files that the
+# make include copies in when their content changes.
+
+export DESIGN_NAME     = xbar_top
+export DESIGN_NICKNAME = xbar_top
+export PLATFORM        = asap7
+
+# Inputs
+export SYNTH_NETLIST_FILES = $(TOP_INPUTS)/xbar_top.v
+export SDC_FILE            = $(TOP_INPUTS)/xbar_top.sdc
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_INPUTS)/xbar_port.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TOP_INPUTS)/xbar_port.lib
+export CORNER              = WC
+export ASAP7_USE_VT        = LVT RVT SLVT
+export GDS_ALLOW_EMPTY     = fake.*
+
+# Floorplan
+include $(TOP_INPUTS)/floorplan.mk
+export IO_CONSTRAINTS      = $(TOP_INPUTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_INPUTS)/macros.tcl
+export TAPCELL_TCL         = $(TOP_INPUTS)/tapcell.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export PDN_TCL             = $(TOP_INPUTS)/pdn.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_INPUTS)/layer_rc.tcl
+
+# Placement
+# The lane ports go straight to the partitions under them, so they get no buffers.
+export DONT_BUFFER_PORTS   = 1
+export PLACE_DENSITY       = 0.50
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Floorplan of xbar_top: die size, partitions, SRAM pairs, regions, pins and bump array.
+
+Reads the synthesized top netlist, the partition's LEF and the SRAM's LEF, and writes the Tcl and
+make files that the floorplan and grid stages source, plus the bump feed points for sign-off.
+"""
+
+import argparse
+import math
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+PORTS_PER_EDGE = 4
+
+# ASAP7 grid
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+M6_PITCH = 0.064
+DIE_STEP = 2.16          # rows, M4 tracks and the mesh all repeat on it
+
+# floorplan targets and margins
+MAX_CHANNEL = 12.0       # between partitions and at the west and east edges
+MIN_CHANNEL = 6.48       # two keep-outs and room for the core pins' wires
+EDGE_GAP = 1.08          # die edge to the partitions' lane pins
+PARTITION_GAP = 4.32     # partition core edge to the SRAM row's keep-out
+SRAM_HALO = 2.16         # placement keep-out around every SRAM
+PAIR_CHANNEL = 12.96     # between the two SRAMs of a buffer, pins facing
+BROADCAST_WIRES = 8 * 128
+ARBITER_SIZE = (43.2, 21.6)
+
+# power mesh on M8 and M9, and the bump array that feeds it
+MESH_WIDTH = 1.6
+MESH_PITCH = 10.8        # per net; VSS sits half a pitch from VDD
+BUMP_PITCH = 54.0        # per net, each direction
+BUMP_PAD = 16.0
+
+SRAM_MASTER = "fakeregfile_128x64"
+PARTITION_MASTER = "xbar_port"
+
+
+def snap(value, step, how=round):
+    return round(how(value / step - 1e-9 if how is math.ceil else value / step + 1e-9) * step, 4)
+
+
+# reading the inputs
+
+@dataclass
+class Macro:
+    name: str
+    width: float
+    height: float
+    pins: dict = field(default_factory=dict)   # bit -> (layer, x, y) of the first shape's centre
+
+
+def read_lef(path, macro_name):
+    text = Path(path).read_text()
+    match = re.search(rf"^MACRO\s+{macro_name}\b(.*?)^END\s+{macro_name}\b", text, re.M | re.S)
+    if not match:
+        sys.exit(f"{path}: no MACRO {macro_name}")
+    body = match.group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups())
+    macro = Macro(macro_name, width, height)
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        layer = re.search(r"LAYER\s+(\S+)", pin.group(2))
+        rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))
+        if layer and rect:
+            x0, y0, x1, y1 = map(float, rect.groups())
+            macro.pins[pin.group(1)] = (layer.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
+    return macro
+
+
+@dataclass
+class Netlist:
+    ports: dict          # bit -> direction, in declaration order
+    instances: dict      # name -> master
+    connections: dict    # (instance, pin bit) -> net bit
+
+
+def split_top_level(text, separator=","):
+    parts, depth, current = [], 0, ""
+    for char in text:
+        depth += char in "({"
+        depth -= char in ")}"
+        if char == separator and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += char
+    return parts + [current] if current.strip() else parts
+
+
+def read_netlist(path, top):
+    """Ports, instances and pin connections of the top module of a flat gate netlist."""
+    text = Path(path).read_text()
+    modules = dict(re.findall(r"^\s*module\s+(\S+?)\s*\((.*?)^\s*endmodule", text, re.M | re.S))
+    if top not in modules:
+        sys.exit(f"{path}: no module {top}")
+    body = modules[top]
+
+    widths = {}
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        for name in (n.strip() for n in names.split(",")):
+            if msb:
+                widths[name] = (int(msb), int(lsb))
+                for bit in range(int(lsb), int(msb) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+
+    instances, connections = {}, {}
+    for master, name, pins in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.M | re.S):
+        if master in ("input", "output", "inout", "wire", "assign", "module", "reg"):
+            continue
+        name = name.lstrip("\\")
+        instances[name] = master
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", pins, re.S):
+            if net.startswith("{"):
+                bits = [b.strip() for b in split_top_level(net.strip("{} \n"))]
+                for index, bit in enumerate(reversed(bits)):
+                    connections[(name, f"{pin}[{index}]")] = bit.lstrip("\\")
+            elif net in widths:
+                msb, lsb = widths[net]
+                for index, bit in enumerate(range(lsb, msb + 1)):
+                    connections[(name, f"{pin}[{index}]")] = f"{net}[{bit}]"
+            else:
+                connections[(name, pin)] = net.lstrip("\\")
+    return Netlist(ports, instances, connections)
+
+
+# sizes
+
+def die_size(partition, sram):
+    bus_tracks_per_um = 0.5 / M4_PITCH + 0.5 / M6_PITCH
+    bus_height = BROADCAST_WIRES / bus_tracks_per_um
+    sram_row = sram.height + 2 * SRAM_HALO
+    band = 2 * (PARTITION_GAP + sram_row) + bus_height
+    stack = 2 * (EDGE_GAP + partition.height) + band
+    height = snap(max(stack, (PORTS_PER_EDGE * partition.width + 5 * MIN_CHANNEL) / 2), DIE_STEP, math.ceil)
+    width = 2 * height
+    channel = (width - PORTS_PER_EDGE * partition.width) / 5
+
+    print("Die size")
+    print(f"  partition (its LEF)         {partition.width:.3f} x {partition.height:.3f} um")
+    print(f"  broadcast buses             {BROADCAST_WIRES} wires / ({bus_tracks_per_um:.2f} tracks per um on M4 and M6 at half use)"
+          f" = {bus_height:.1f} um")
+    print(f"  SRAM row                    {sram.height} + 2 x {SRAM_HALO} keep-out = {sram_row:.2f} um")
+    print(f"  band                        2 x ({PARTITION_GAP} gap + {sram_row:.2f}) + {bus_height:.1f} = {band:.1f} um")
+    print(f"  height                      2 x ({EDGE_GAP} edge + {partition.height}) + {band:.1f} = {stack:.1f}"
+          f" -> {height:.2f} um on the {DIE_STEP} um grid")
+    print(f"  width                       2:1 -> {width:.2f} um; channels ({width:.2f} - {PORTS_PER_EDGE} x {partition.width})"
+          f" / 5 = {channel:.2f} um")
+    if channel > MAX_CHANNEL:
+        sys.exit(f"channels of {channel:.2f} um exceed {MAX_CHANNEL} um: the band is taller than four partitions allow")
+    return width, height, channel, bus_height
+
+
+# placement
+
+def placements(netlist, partition, sram, width, height, channel):
+    """Location and orientation of every partition and SRAM, by instance name."""
+    partitions = sorted((name for name, master in netlist.instances.items() if master == PARTITION_MASTER),
+                        key=lambda name: int(re.search(r"(\d+)$", name).group(1)))
+    if len(partitions) != 2 * PORTS_PER_EDGE:
+        sys.exit(f"expected {2 * PORTS_PER_EDGE} instances of {PARTITION_MASTER}, found {len(partitions)}")
+
+    place = {}
+    column_x = []
+    for column in range(PORTS_PER_EDGE):
+        x = snap(channel + column * (partition.width + channel), M5_PITCH)
+        column_x.append(x)
+        place[partitions[column]] = (x, snap(height - EDGE_GAP - partition.height, M4_PITCH), "MX")
+        place[partitions[column + PORTS_PER_EDGE]] = (x, EDGE_GAP, "R0")
+
+    south_row = snap(EDGE_GAP + partition.height + PARTITION_GAP + SRAM_HALO, M4_PITCH, math.ceil)
+    north_row = round(height - south_row - sram.height, 4)
+    sram_pattern = re.compile(r"u_(input|output)_buffer(\d+)\b.*\bu_(low|high)$")
+    srams = [name for name, master in netlist.instances.items() if master == SRAM_MASTER]
+    for name in srams:
+        match = sram_pattern.search(name.replace("/", "."))
+        if not match:
+            sys.exit(f"SRAM {name} belongs to no input or output buffer")
+        kind, port, half = match.group(1), int(match.group(2)), match.group(3)
+        column = port % PORTS_PER_EDGE
+        quarter = 1 if kind == "input" else 3
+        centre = column_x[column] + quarter * partition.width / 4
+        y = north_row if port < PORTS_PER_EDGE else south_row
+        if half == "low":
+            place[name] = (snap(centre - PAIR_CHANNEL / 2 - sram.width, SITE_WIDTH), y, "MY")
+        else:
+            place[name] = (snap(centre + PAIR_CHANNEL / 2, SITE_WIDTH), y, "R0")
+    if len(srams) != 32:
+        sys.exit(f"expected 32 instances of {SRAM_MASTER}, found {len(srams)}")
+    return place, column_x, south_row, north_row
+
+
+def lane_pins(netlist, partition, place, height):
+    """Each top lane port right over or under the partition pin that it drives or takes."""
+    pins = {}
+    for (instance, pin), net in netlist.connections.items():
+        if netlist.instances.get(instance) != PARTITION_MASTER or not re.match(r"p\d+_", net):
+            continue
+        if net not in netlist.ports:
+            continue
+        layer, x, y = partition.pins[pin]
+        if y > partition.height / 2:
+            sys.exit(f"{PARTITION_MASTER} pin {pin} is not on the lane edge")
+        origin_x, _, orientation = place[instance]
+        pins[net] = (layer, round(origin_x + x, 4), height if orientation == "MX" else 0.0)
+    missing = [bit for bit in netlist.ports if re.match(r"p\d+_", bit) and bit not in pins]
+    if missing:
+        sys.exit(f"lane ports that reach no partition pin: {', '.join(missing[:8])}")
+    return pins
+
+
+def corner_pins(netlist, lane):
+    """Clock, reset, APB and scan pins up the west edge from the southwest corner, clocks last."""
+    others = [bit for bit in netlist.ports if bit not in lane]
+    clocks = [bit for bit in others if bit.endswith("clk")]
+    order = [bit for bit in others if bit not in clocks] + clocks
+    pins = {}
+    y = EDGE_GAP + 2.0
+    for bit in order:
+        spacing = 8 * M4_PITCH if bit in clocks else 4 * M4_PITCH
+        y = snap(y + spacing, M4_PITCH)
+        pins[bit] = ("M4", 0.0, y)
+    return pins
+
+
+# writers
+
+def write_floorplan_mk(path, width, height):
+    Path(path).write_text(
+        "# Generated by flow/xbar_top/floorplan.py\n"
+        f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n"
+        f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}\n")
+
+
+def write_io_tcl(path, pins):
+    lines = ["# Generated by flow/xbar_top/floorplan.py", ""]
+    for bit, (layer, x, y) in pins.items():
+        size = "0.024 0.288" if layer == "M5" else "0.288 0.024"
+        lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{x:.3f} {y:.3f}}}"
+                     f" -pin_size {{{size}}} -force_to_die_boundary")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_macros_tcl(path, place, width, height, bus_bottom, bus_top):
+    lines = ["# Generated by flow/xbar_top/floorplan.py", "", "set block [ord::get_db_block]", "",
+             "# partitions and SRAM pairs"]
+    for name, (x, y, orientation) in sorted(place.items()):
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
+        lines.append(f"[$block findInst {{{name}}}] setPlacementStatus FIRM")
+
+    arbiter_w, arbiter_h = ARBITER_SIZE
+    ax0 = snap(width / 2 - arbiter_w / 2, SITE_WIDTH)
+    ay0 = snap(height / 2 - arbiter_h / 2, ROW_HEIGHT)
+    ax1, ay1 = round(ax0 + arbiter_w, 4), round(ay0 + arbiter_h, 4)
+    lines += [
+        "",
+        "# centre line of the band",
+        f"set arbiter_box {{{ax0:.3f} {ay0:.3f} {ax1:.3f} {ay1:.3f}}}",
+        f"set crossbar_boxes {{{{0 {bus_bottom:.3f} {ax0:.3f} {bus_top:.3f}}} {{{ax1:.3f} {bus_bottom:.3f} {width:.3f} {bus_top:.3f}}}}}",
+        "source [file join [file dirname [info script]] regions.tcl]",
+    ]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_mesh(path_tcl, path_toml, width, height):
+    """M8 and M9 straps of both nets and the bumps over them, with feed points on the straps."""
+    vdd_offset = MESH_PITCH / 2
+    vss_offset = 0.0
+    centre_x, centre_y = snap(width / 2, MESH_PITCH), snap(height / 2, MESH_PITCH)
+    if abs(centre_x - width / 2) > 1e-6 or abs(centre_y - height / 2) > 1e-6:
+        sys.exit("the die centre is off the mesh grid")
+
+    def lattice(x0, y0):
+        margin = BUMP_PAD / 2
+        xs = [x0 + i * BUMP_PITCH for i in range(-20, 21) if margin <= x0 + i * BUMP_PITCH <= width - margin]
+        ys = [y0 + j * BUMP_PITCH for j in range(-20, 21) if margin <= y0 + j * BUMP_PITCH <= height - margin]
+        return [(round(x, 3), round(y, 3)) for y in ys for x in xs]
+
+    # A VDD bump sits on a VSS strap crossing, so two VDD straps each way pass under its pad.
+    bumps = {"VDD": lattice(centre_x, centre_y),
+             "VSS": lattice(centre_x + BUMP_PITCH / 2, centre_y + BUMP_PITCH / 2)}
+    offsets = {"VDD": vdd_offset, "VSS": vss_offset}
+
+    points = {}
+    for net, sites in bumps.items():
+        points[net] = []
+        for bx, by in sites:
+            for k in range(-3, 4):
+                x = bx + k * MESH_PITCH / 2
+                if abs(x - bx) + MESH_WIDTH / 2 <= BUMP_PAD / 2 and abs((x - offsets[net]) / MESH_PITCH - round((x - offsets[net]) / MESH_PITCH)) < 1e-6:
+                    for dy in (-MESH_PITCH / 2, 0.0, MESH_PITCH / 2):
+                        points[net].append((round(x, 3), round(by + dy, 3)))
+
+    Path(path_tcl).write_text(
+        "# Generated by flow/xbar_top/floorplan.py\n"
+        f"set mesh_width {MESH_WIDTH}\n"
+        f"set mesh_pitch {MESH_PITCH}\n"
+        f"set mesh_vdd_offset {vdd_offset:.3f}\n"
+        f"set mesh_spacing {MESH_PITCH / 2 - MESH_WIDTH:.3f}\n"
+        f"set bump_pad {BUMP_PAD}\n"
+        + "".join(f"set bumps({net}) {{{' '.join(f'{{{x} {y}}}' for x, y in sites)}}}\n" for net, sites in bumps.items())
+        + "".join(f"set feed_points({net}) {{{' '.join(f'{{{x} {y}}}' for x, y in pts)}}}\n" for net, pts in points.items()))
+
+    lines = ["# Generated by flow/xbar_top/floorplan.py: feed points of the bump array on the M9 mesh",
+             f"# {len(bumps['VDD'])} VDD and {len(bumps['VSS'])} VSS bumps of {BUMP_PAD} um at {BUMP_PITCH} um a net;"
+             " points on each strap under a pad", "", "[power]"]
+    for net in ("VDD", "VSS"):
+        entries = ",\n  ".join(f'["M9", {x}, {y}]' for x, y in points[net])
+        lines.append(f"sources.{net} = [\n  {entries},\n]")
+    Path(path_toml).write_text("\n".join(lines) + "\n")
+    return bumps, points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="xbar_top")
+    parser.add_argument("--partition-lef", required=True)
+    parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--out", required=True, help="folder for the generated Tcl and make files")
+    parser.add_argument("--sources", required=True, help="TOML file of the bump feed points")
+    args = parser.parse_args()
+
+    partition = read_lef(args.partition_lef, PARTITION_MASTER)
+    sram = read_lef(args.sram_lef, SRAM_MASTER)
+    netlist = read_netlist(args.netlist, args.top)
+
+    width, height, channel, bus_height = die_size(partition, sram)
+    place, column_x, south_row, north_row = placements(netlist, partition, sram, width, height, channel)
+    bus_bottom = south_row + sram.height + SRAM_HALO
+    bus_top = north_row - SRAM_HALO
+
+    lane = lane_pins(netlist, partition, place, height)
+    pins = {**lane, **corner_pins(netlist, lane)}
+
+    gaps = [column_x[0]] + [column_x[i + 1] - column_x[i] - partition.width for i in range(3)]
+    gaps.append(width - column_x[-1] - partition.width)
+    print("Band")
+    print(f"  SRAM rows at y = {south_row:.3f} and {north_row:.3f} um; bus region {bus_bottom:.2f} to {bus_top:.2f} um"
+          f" ({bus_top - bus_bottom:.2f} um, {bus_height:.1f} needed)")
+    print(f"  channels west to east: {', '.join(f'{g:.3f}' for g in gaps)} um")
+    print(f"  pins: {len(lane)} lane pins on the north and south edges, {len(pins) - len(lane)} at the southwest corner")
+    if max(gaps) > MAX_CHANNEL or min(gaps) < MIN_CHANNEL:
+        sys.exit("a channel is outside its bounds after snapping")
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_floorplan_mk(out / "floorplan.mk", width, height)
+    write_io_tcl(out / "pins.tcl", pins)
+    write_macros_tcl(out / "macros.tcl", place, width, height, bus_bottom, bus_top)
+    bumps, points = write_mesh(out / "mesh.tcl", args.sources, width, height)
+    print(f"Bumps: {len(bumps['VDD'])} VDD, {len(bumps['VSS'])} VSS; "
+          f"{len(points['VDD'])} and {len(points['VSS'])} feed points in {args.sources}")
+
+
+if __name__ == "__main__":
+    main()
