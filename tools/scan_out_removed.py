@@ -1,0 +1,20 @@
+#!/usr/bin/env python3
+"""Copy of a placed netlist without its scan outputs, for the equivalence check."""
+
+import re
+import sys
+
+
+def main():
+    source, target = sys.argv[1:3]
+    text = open(source).read()
+    text, ports = re.subn(r"\n\s*scan_out,", "", text, count=1)
+    text, declarations = re.subn(r"\n\s*output \[\d+:0\] scan_out;", "", text, count=1)
+    text, assigns = re.subn(r"\n\s*assign scan_out\[\d+\] = [^;]+;", "", text)
+    if not (ports and declarations and assigns) or re.search(r"\bscan_out\b", text):
+        sys.exit(f"{source}: scan_out is not where expected")
+    open(target, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
