@@ -502,12 +502,20 @@ port's own SRAMs.
 Partition size
 ~~~~~~~~~~~~~~
 
-The partition is planned at about 26,000 cells of about 0.15 um2, which is
-3,900 um2. At 58% utilization that needs 6,720 um2, so we plan 116 by 58 um.
-Both figures are estimates, and the outline is corrected from the first
-synthesis. The deskew depth moves the size most, since each word of depth
-adds 33 flops to each of the four lane FIFOs. The top has about 18,000 cells
-of its own, which makes 226,000 placed cells in all.
+The partition was planned at about 26,000 cells of about 0.15 um2, which is
+3,900 um2. At 58% utilization that needs 6,720 um2, so the plan had 116 by
+58 um. The deskew depth moves the size most, since each word of depth adds 33
+flops to each of the four lane FIFOs, so the depth was to be set between 6
+and 12 to come nearest the planned size.
+
+The first synthesis corrected these figures (runs/cell_counts.rst). At depth 8
+the partition came to about 15,000 cells, and at depth 12 with the four-cell
+tx FIFO to 20,100, so we build depth 12 and the partition stays about a
+quarter under its estimate. It is not padded. The top has 23,099 cells of its
+own against the 18,000 planned, mostly the 3,072 crossbar data flops and the
+counters, so the slice is about 184,000 cells after synthesis against the
+planned 226,000. The partition outline follows from the synthesized area at
+58% and is 110.3 by 56.7 um.
 
 Central band
 ~~~~~~~~~~~~
