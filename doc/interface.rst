@@ -182,8 +182,11 @@ handshake with the line card before any data cell moves:
 The wait in step 3 keeps a stale echo out. After a handshake the line card
 goes on sending flagged cells for one round trip, and a new resync that began
 within that time would otherwise take one of them, with an old ``recv``, as
-its echo. The line card must answer a resync cell within 500 ns, so 910 ns
-covers every echo in flight from an earlier handshake.
+its echo. The line card must answer a resync cell within 500 ns, from the
+slice's tx pins to its rx pins, so 910 ns covers every echo in flight from an
+earlier handshake. This holds while a resync cell of the new round gets
+through within about 360 ns of the reset's end. A link that corrupts every
+cell for longer than that must be reset again once it is sound.
 
 The line card does not start a resync of its own. A line card reset is
 followed by an rx reset of its port. While a tx or core reset lasts the
