@@ -16,6 +16,8 @@ all: place-xbar_port place-xbar_top
 
 -include tools/flow.mk
 -include tools/top.mk
+-include tools/scan.mk
+-include tools/reports.mk
 -include model/model.mk
 
 # Sign-off checks that need only the sources

@@ -47,8 +47,9 @@ module scan_flush_tb;
   );
 `endif
 
-  // Expected length and polarity of each chain, from the stitching summary
+  // Expected length and polarity of each chain, from the chain trace
   int length [CHAINS];
+  int inverting [CHAINS];
   int longest;
   string polarity [2] = '{"not inverting", "inverting"};
 
@@ -58,6 +59,8 @@ module scan_flush_tb;
     int file;
     int chain;
     int chain_length;
+    int lockups;
+    int chain_inverting;
     int found;
 
     for (int index = 0; index < CHAINS; index++) length[index] = 0;
@@ -67,9 +70,11 @@ module scan_flush_tb;
     found = 0;
     while ($fgets(line, file) > 0) begin
       if (line.len() == 0 || line[0] == "#") continue;
-      if ($sscanf(line, "%d %d", chain, chain_length) != 2 || chain < 0 || chain >= CHAINS)
+      if ($sscanf(line, "%d %d %d %d", chain, chain_length, lockups, chain_inverting) != 4 || chain < 0 ||
+          chain >= CHAINS || chain_inverting < 0 || chain_inverting > 1)
         $fatal(1, "scan: unparsed line in %s: %s", path, line);
       length[chain] = chain_length;
+      inverting[chain] = chain_inverting;
       found++;
     end
     $fclose(file);
@@ -109,16 +114,17 @@ module scan_flush_tb;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      // scan_out now holds what went in length cycles ago, inverted once per flop
+      // scan_out now holds what went in length cycles ago. Lockup flops on the
+      // falling edge add no cycle, only an inversion.
       for (int index = 0; index < CHAINS; index++) begin
         if (cycle >= start) begin
-          expected = stimulus(cycle - length[index]) ^ length[index][0];
+          expected = stimulus(cycle - length[index]) ^ inverting[index][0];
           if (scan_out[index] !== expected) begin
             if (errors[index] < 4)
               $display("scan: chain %0d cycle %0d: scan_out %b, expected %b", index, cycle, scan_out[index], expected);
             errors[index]++;
           end
-          if (seen[index] == 0 && scan_out[index] !== length[index][0]) seen[index] = cycle - start;
+          if (seen[index] == 0 && scan_out[index] !== inverting[index][0]) seen[index] = cycle - start;
         end
       end
       scan_in = {CHAINS{stimulus(cycle)}};
@@ -127,7 +133,7 @@ module scan_flush_tb;
     failed = 0;
     for (int index = 0; index < CHAINS; index++) begin
       $display("scan: chain %0d expected %0d flops, %0s, lone 1 came out after %0d shifts, %0d mismatches",
-               index, length[index], polarity[length[index][0]], seen[index], errors[index]);
+               index, length[index], polarity[inverting[index]], seen[index], errors[index]);
       if (errors[index] != 0 || seen[index] != length[index]) failed++;
     end
     if (failed != 0) $fatal(1, "scan: %0d of %0d chains failed the flush", failed, CHAINS);
