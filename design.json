@@ -236,7 +236,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -354,7 +354,8 @@
       "+test=hotspot",
       "+test=errors",
       "+test=apb",
-      "+test=model"
+      "+test=model",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -47,7 +47,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -100,7 +100,8 @@
       "+test=hotspot",
       "+test=errors",
       "+test=apb",
-      "+test=model"
+      "+test=model",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

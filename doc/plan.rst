@@ -295,7 +295,12 @@ so a write at 16 ns sees only pops made before about 11 to 13 ns. At a legal
 skew of 10 ns or more the write side would see a full FIFO on every word
 although nothing is lost. Skew beyond the tolerance shows up as lane errors
 and loss of lock, because the early lane's marker is overwritten before the
-late lane's arrives.
+late lane's arrives. Just beyond it the flag can come late. At depth 12 and
+22 ns of skew the bench saw the early lane's entry overwritten one word before
+its synchronized pointer showed it, so the damaged words passed the pop
+unflagged. They failed the CRC-32 or the header check and were dropped and
+counted there, and the next marker counted the lane error. No damaged cell is
+stored, but the overflow flag itself is exact only from about 24 ns.
 
 Before lock, a lane whose head is data is popped alone, and a lane whose head
 is a marker waits for the others. If a reset ends between the early and the

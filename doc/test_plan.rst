@@ -69,9 +69,8 @@ Runs
        period and each held for 2 us of traffic. Which lane is latest differs
        between ports. One port then gets 22 ns of skew.
      - No word lost or repeated, every port locks on its first marker, LANE_ERR
-       stays 0 at the tolerance (S5), and line rate is carried. At 14 ns the
-       port commits no damaged cell and either stays unlocked or counts lane
-       errors.
+       stays 0 at the tolerance (S5), and line rate is carried. At 22 and
+       24 ns the port commits no damaged cell and counts lane errors.
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, held 20 ns, at several phases. An
        APB write during the reset, and an APB access and a cell on every port
@@ -150,6 +149,14 @@ Runs
        two inputs and two outputs. Each is a case file in tests/cases/.
      - The outcome that the specification gives for that sequence. The run
        fails if a listed case file is missing.
+   * - test_mode
+     - ``test_mode`` high and ``scan_en`` low from power-up, with test_clk at
+       10 ns and every functional clock pin held low. The line cards' lane
+       and tx clocks run at 10 ns, and uniform traffic follows the handshake.
+     - The core, the APB bridge and every rx and tx clock root run on
+       test_clk: every port locks and resynchronizes, the scoreboard rules
+       hold, the tx lanes carry a marker every 257 test_clk cycles, and the
+       counters match at the end.
 
 Scoreboard
 ----------
