@@ -53,3 +53,26 @@ port's counter, a tx reset that missed port 0's tx side, the test clock mux
 lane), the echo wait's restart on an rx or core reset, the capture of the line
 card's ``recv`` field, and the hold of ``ing_dest`` between cells. Each gets a
 sharper check in the bench; the design is not changed for them.
+
+Second mutant run (commit after f6a0fcd)
+----------------------------------------
+
+After the bench gained a ``test_mode`` run, per-counter clears, tx resets on
+every port, a stale echo after an rx reset and an over-tolerance skew, the
+same draw caught 29 of 30 mutants over all modules and passed the control bar
+(build/ci/top_func2, 1,522 s at 4 cores while a layout sign-off ran beside it).
+The runs took 45 s together on that loaded machine, over the 40 s that the
+bench should keep to; alone they took about 36 s.
+
+Three survivors remain and are listed as weaknesses:
+
+* The Gray-to-binary conversion of a lane's write position in the deskew, with
+  one bit stuck. It only moves the overflow flag by a word, and no run places
+  the skew exactly on that boundary.
+* The capture condition of the line card's ``recv`` field in the ingress,
+  inverted. The field is read one cycle after that condition and cannot change
+  in the cycle before it, so we believe no pin shows it; the proof did not
+  finish within the tool's time.
+* The condition that holds ``ing_dest`` between cells, stuck at 1. The
+  destination only changes after word 0, and the loaded value is the same on
+  every edge, so again we believe no pin shows it; not proved.
