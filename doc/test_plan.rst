@@ -54,8 +54,8 @@ Runs
      - drives
      - checks
    * - workload
-     - Uniform random traffic at line rate on all eight ports for 70 us, the
-       first 10 us as warm-up. Every line card is saturated and takes its full
+     - Uniform random traffic at line rate on all eight ports for 65 us, the
+       first 5 us as warm-up. Every line card is saturated and takes its full
        125 ns share of the VOQ loop. Lane phases are random.
      - The scoreboard rules below. Prints ``FIGURE throughput_pct X``, the
        lowest over the eight ports and both directions of the data cells
