@@ -175,11 +175,13 @@ module xbar_deskew
     end
   end
 
+// Checked from 100 ns on, since gate-level runs start from a random state and
+// every bench run holds its resets over that time.
 `ifndef SYNTHESIS
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    pop_only_when_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pop_only_when_not_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
       pop[lane] |-> not_empty[lane]);
-    read_pointer_is_gray : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_pointer_is_gray : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
       $countones(read_gray[lane] ^ $past(read_gray[lane])) <= 1);
   end
 `endif

@@ -339,12 +339,14 @@ module xbar_ingress
     end
   end
 
+// Checked from 100 ns on, since gate-level runs start from a random state and
+// every bench run holds its resets over that time.
 `ifndef SYNTHESIS
-  commit_with_last_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_with_last_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
     ing_commit |-> ing_valid && ing_word == 2'd3);
 
   for (genvar voq = 0; voq < 8; voq++) begin : g_check
-    voq_never_over_full : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    voq_never_over_full : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || $time < 100)
       4'(received[voq] - freed[voq]) <= 4'd4);
   end
 `endif

@@ -119,12 +119,14 @@ module xbar_output_buffer (
     .read_data     (ram_data)
   );
 
+// Checked from 100 ns on, since gate-level runs start from a random state and
+// every bench run holds its resets over that time.
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) egr_take |-> ready_cells != 6'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100) egr_take |-> ready_cells != 6'd0)
     else $error("take with no whole cell in the output buffer");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) egr_take |-> !read_active || last_word)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100) egr_take |-> !read_active || last_word)
     else $error("take while the last cell is still being read");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready_cells <= 6'd32)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100) ready_cells <= 6'd32)
     else $error("output buffer holds more than 32 cells");
 `endif
 

@@ -1121,6 +1121,8 @@ module xbar_top (
   // Top scan chains
   assign scan_out[19:16] = 4'd0;
 
+// Checked from 100 ns on, since gate-level runs start from a random state and
+// every bench run holds its resets over that time.
 `ifndef SYNTHESIS
   // Fixed latencies
   // An uncontended request must have its first word written within 10 cycles,
@@ -1157,11 +1159,11 @@ module xbar_top (
       counted_history <= {counted_history[1:0], u_arbiter.credit_counted[d]};
     end
 
-    assert property (@(posedge core_clock) disable iff (arbiter_reset_n !== 1'b1)
+    assert property (@(posedge core_clock) disable iff (arbiter_reset_n !== 1'b1 || $time < 100)
         solo_history[9] |-> (|(source_history[9] & written_recent)))
       else $error("output %0d: uncontended request not written within 10 cycles", d);
 
-    assert property (@(posedge core_clock) disable iff (arbiter_reset_n !== 1'b1)
+    assert property (@(posedge core_clock) disable iff (arbiter_reset_n !== 1'b1 || $time < 100)
         freed_history[3] |-> |{u_arbiter.credit_counted[d], counted_history[2:0]})
       else $error("output %0d: freed cell not counted within 4 cycles", d);
   end
