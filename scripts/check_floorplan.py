@@ -179,10 +179,24 @@ def check_top(design, sizes, settings, partition_lef, report):
                  + (f", such as {intruders[0]}" if intruders else ""))
 
     # top pins
-    lane_wrong, corner_wrong = [], []
+    # scan ports of the chains through a partition: chains 2N and 2N+1 run through port N
+    scan_partition = {}
+    for pin in design.pins:
+        match = re.match(r"scan_(in|out)\[(\d+)\]$", pin)
+        if match and f"u_port{int(match.group(2)) // 2}" in partitions:
+            scan_partition[pin] = f"u_port{int(match.group(2)) // 2}"
+
+    lane_wrong, corner_wrong, scan_wrong = [], [], []
     for pin, (layer, x, y) in design.pins.items():
         match = re.match(r"p(\d+)_", pin)
-        if match:
+        if pin in scan_partition:
+            part = partitions[scan_partition[pin]]
+            port = int(re.search(r"(\d+)$", scan_partition[pin]).group(1))
+            edge_y = die_y1 if port < 4 else die_y0
+            span = box(part, sizes)
+            if abs(y - edge_y) > 0.5 or not span[0] - 12.0 <= x <= span[0]:
+                scan_wrong.append(pin)
+        elif match:
             port = int(match.group(1))
             part = partitions.get(f"u_port{port}")
             edge_y = die_y1 if port < 4 else die_y0
@@ -196,8 +210,11 @@ def check_top(design, sizes, settings, partition_lef, report):
         lane_wrong.append("no lane pins for some ports")
     report.check("lane pins", not lane_wrong,
                  "on the outer edge over their partition" + (f"; {len(lane_wrong)} not, such as {lane_wrong[0]}" if lane_wrong else ""))
+    report.check("scan pins", not scan_wrong,
+                 f"{len(scan_partition)} scan pins of partition chains on the outer edge in the channel west of their partition"
+                 + (f"; {len(scan_wrong)} not, such as {scan_wrong[0]}" if scan_wrong else ""))
     report.check("corner pins", not corner_wrong,
-                 "clock, APB and scan pins on the west edge, south half" + (f"; {len(corner_wrong)} not, such as {corner_wrong[0]}" if corner_wrong else ""))
+                 "clock, APB and test pins on the west edge, south half" + (f"; {len(corner_wrong)} not, such as {corner_wrong[0]}" if corner_wrong else ""))
 
     # partition pins: core side toward the band's centre line
     if partition_lef:

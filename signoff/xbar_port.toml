@@ -160,7 +160,7 @@ reason = "asynchronous lane and tx resets, synchronized in every domain that the
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
-from = ["core_rst_n"]
+from = ["core_reset_n"]
 to = ["g_rx*.u_core_reset*", "u_core_reset_tx*"]
 reason = "core reset, timed to core_clk, taken into the lane and tx domains by their own synchronizers"
 

@@ -1,4 +1,4 @@
-include = "signoff/xbar_top.limits.toml"
+include = ["signoff/xbar_top.limits.toml", "flow/xbar_top/power_sources.toml"]
 design = "design.json"
 
 [[mode]]
@@ -21,9 +21,9 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "xbar_port"
-lef = "build/xbar_port/final/xbar_port.lef"
+lef = "build/xbar_port/views/xbar_port.lef"
 gds = "build/xbar_port/final/xbar_port.gds"
-lib = { slow = "build/xbar_port/final/xbar_port_slow.lib", typical = "build/xbar_port/final/xbar_port_typical.lib", fast = "build/xbar_port/final/xbar_port_fast.lib" }
+lib = { slow = "build/xbar_port/views/xbar_port_slow.lib", typical = "build/xbar_port/views/xbar_port_typical.lib", fast = "build/xbar_port/views/xbar_port_fast.lib" }
 report = "build/signoff/xbar_port/report.json"
 
 # Port budgets that the specification leaves to the slice
@@ -73,6 +73,22 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.444]
+load_ff = 10
+
+# In shift the tx lanes' registers take test_clk through the tx clock ports,
+# so their outputs are timed at the pins as in func mode.
+[[timing.port]]
+name = "p*_tx*_data*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+against = "pin"
+load_ff = 10
+
+[[timing.port]]
+name = "p*_tx*_valid"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+against = "pin"
 load_ff = 10
 
 [[timing.port]]

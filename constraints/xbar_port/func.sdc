@@ -110,11 +110,12 @@ set_max_delay 700 -ignore_clock_latency -from [get_ports tx_rst_n] -to $reset_sy
 set_false_path -hold -from [get_ports tx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
 
 # Core reset into the lane and tx domains
-# core_rst_n is timed to core_clk, and the lane and tx domains take it
-# through their own synchronizers.
+# core_rst_n is registered once on core_clk (core_reset_n), and the lane and
+# tx domains take that flop's output through their own synchronizers.
+set core_reset [get_cells core_reset_n*]
 set reset_sync [get_pins {g_rx?*?.u_core_reset/stage1*/D u_core_reset_tx/stage1*/D}]
-set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_sync -comment "core reset into the lane and tx synchronizers"
-set_false_path -hold -from [get_ports core_rst_n] -to $reset_sync -comment "core reset into the lane and tx synchronizers"
+set_max_delay 700 -ignore_clock_latency -from $core_reset -to $reset_sync -comment "core reset into the lane and tx synchronizers"
+set_false_path -hold -from $core_reset -to $reset_sync -comment "core reset into the lane and tx synchronizers"
 
 # Scan lockup flops
 # The chains pass between clock domains through lockup flops, which exist

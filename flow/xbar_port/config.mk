@@ -35,8 +35,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XBAR_INPUTS)/dont_use.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(XBAR_INPUTS)/post_cts.tcl
+# Repair margins
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree, routing and finishing, kept apart so that a change there
+# restarts the flow at the clock tree and not at the floorplan
+-include $(XBAR_INPUTS)/clock_route.mk

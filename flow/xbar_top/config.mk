@@ -9,10 +9,17 @@ export PLATFORM        = asap7
 # Inputs
 export SYNTH_NETLIST_FILES = $(TOP_INPUTS)/xbar_top.v
 export SDC_FILE            = $(TOP_INPUTS)/xbar_top.sdc
+export TOP_SDC             = $(TOP_INPUTS)/xbar_top.sdc
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_INPUTS)/xbar_port.lef
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TOP_INPUTS)/xbar_port.lib
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TOP_INPUTS)/xbar_port_slow.lib
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
+
+# The register file has one typical view, which both corners take.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TOP_INPUTS)/xbar_port_slow.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TOP_INPUTS)/xbar_port_fast.lib
+export ADDITIONAL_GDS      = $(TOP_INPUTS)/xbar_port.gds
 export GDS_ALLOW_EMPTY     = fake.*
 
 # Floorplan
@@ -34,3 +41,9 @@ export PLACE_DENSITY       = 0.50
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(TOP_INPUTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_INPUTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0

@@ -30,14 +30,25 @@ EDGE_GAP = 1.08          # die edge to the partitions' lane pins
 PARTITION_GAP = 4.32     # partition core edge to the SRAM row's keep-out
 SRAM_HALO = 2.16         # placement keep-out around every SRAM
 PAIR_CHANNEL = 12.96     # between the two SRAMs of a buffer, pins facing
+PAIR_GRID = 0.432        # repeats both the 0.054 um sites and the 0.048 um M5 tracks
+PAIR_GRID_OFFSET = 0.108
 BROADCAST_WIRES = 8 * 128
-ARBITER_SIZE = (43.2, 21.6)
+BUS_USE = 0.5            # share of the bus region's M4 and M6 tracks that the buses should take
+BUS_MAX_USE = 0.6
+ARBITER_SIZE = (43.2, 28.08)
+SOURCE_DEPTH = 5.4       # input register box, under or over its input pair
+BROADCAST_DEPTH = 4.32   # broadcast register box, against the centre line
+OUTPUT_WIDTH = 43.2      # output mux and register box, under or over its output pair
+OUTPUT_DEPTH = 10.8
 
 # power mesh on M8 and M9, and the bump array that feeds it
 MESH_WIDTH = 1.6
 MESH_PITCH = 10.8        # per net; VSS sits half a pitch from VDD
 BUMP_PITCH = 54.0        # per net, each direction
 BUMP_PAD = 16.0
+
+SCAN_PIN_INSET = 2.0     # partition's west edge to its first scan pin
+SCAN_PIN_PITCH = 0.96
 
 SRAM_MASTER = "fakeregfile_128x64"
 PARTITION_MASTER = "xbar_port"
@@ -137,27 +148,35 @@ def read_netlist(path, top):
 # sizes
 
 def die_size(partition, sram):
-    bus_tracks_per_um = 0.5 / M4_PITCH + 0.5 / M6_PITCH
-    bus_height = BROADCAST_WIRES / bus_tracks_per_um
+    """The widest die that the channel bound allows, as long as the bus region keeps its tracks."""
+    bus_tracks_per_um = 1 / M4_PITCH + 1 / M6_PITCH
+    bus_wanted = BROADCAST_WIRES / (BUS_USE * bus_tracks_per_um)
     sram_row = sram.height + 2 * SRAM_HALO
-    band = 2 * (PARTITION_GAP + sram_row) + bus_height
-    stack = 2 * (EDGE_GAP + partition.height) + band
-    height = snap(max(stack, (PORTS_PER_EDGE * partition.width + 5 * MIN_CHANNEL) / 2), DIE_STEP, math.ceil)
+    fixed = 2 * (EDGE_GAP + partition.height) + 2 * (PARTITION_GAP + sram_row)
+    by_bus = snap(fixed + bus_wanted, DIE_STEP, math.ceil)
+    by_channels = snap((PORTS_PER_EDGE * partition.width + 5 * MAX_CHANNEL) / 2, DIE_STEP, math.floor)
+    height = min(by_bus, by_channels)
     width = 2 * height
     channel = (width - PORTS_PER_EDGE * partition.width) / 5
+    bus_height = height - fixed
+    bus_use = BROADCAST_WIRES / (bus_height * bus_tracks_per_um)
 
     print("Die size")
     print(f"  partition (its LEF)         {partition.width:.3f} x {partition.height:.3f} um")
-    print(f"  broadcast buses             {BROADCAST_WIRES} wires / ({bus_tracks_per_um:.2f} tracks per um on M4 and M6 at half use)"
-          f" = {bus_height:.1f} um")
     print(f"  SRAM row                    {sram.height} + 2 x {SRAM_HALO} keep-out = {sram_row:.2f} um")
-    print(f"  band                        2 x ({PARTITION_GAP} gap + {sram_row:.2f}) + {bus_height:.1f} = {band:.1f} um")
-    print(f"  height                      2 x ({EDGE_GAP} edge + {partition.height}) + {band:.1f} = {stack:.1f}"
-          f" -> {height:.2f} um on the {DIE_STEP} um grid")
-    print(f"  width                       2:1 -> {width:.2f} um; channels ({width:.2f} - {PORTS_PER_EDGE} x {partition.width})"
-          f" / 5 = {channel:.2f} um")
-    if channel > MAX_CHANNEL:
-        sys.exit(f"channels of {channel:.2f} um exceed {MAX_CHANNEL} um: the band is taller than four partitions allow")
+    print(f"  fixed part of the height    2 x ({EDGE_GAP} edge + {partition.height}) + 2 x ({PARTITION_GAP} gap + {sram_row:.2f})"
+          f" = {fixed:.2f} um")
+    print(f"  broadcast buses             {BROADCAST_WIRES} wires on M4 and M6 ({bus_tracks_per_um:.2f} tracks per um)"
+          f" at {100 * BUS_USE:.0f}% use = {bus_wanted:.1f} um -> height {by_bus:.2f} um")
+    print(f"  channels of {MAX_CHANNEL} um       ({PORTS_PER_EDGE} x {partition.width} + 5 x {MAX_CHANNEL}) / 2"
+          f" -> height {by_channels:.2f} um at most")
+    print(f"  die                         {width:.2f} x {height:.2f} um; channels {channel:.2f} um;"
+          f" bus region {bus_height:.2f} um, {100 * bus_use:.1f}% of its M4 and M6 tracks")
+    if channel < MIN_CHANNEL:
+        sys.exit(f"channels of {channel:.2f} um are under {MIN_CHANNEL} um")
+    if bus_use > BUS_MAX_USE:
+        sys.exit(f"the buses need {100 * bus_use:.1f}% of the bus region's tracks, over {100 * BUS_MAX_USE:.0f}%:"
+                 " the partitions are too narrow for the band")
     return width, height, channel, bus_height
 
 
@@ -175,7 +194,7 @@ def placements(netlist, partition, sram, width, height, channel):
     for column in range(PORTS_PER_EDGE):
         x = snap(channel + column * (partition.width + channel), M5_PITCH)
         column_x.append(x)
-        place[partitions[column]] = (x, snap(height - EDGE_GAP - partition.height, M4_PITCH), "MX")
+        place[partitions[column]] = (x, snap(height - EDGE_GAP - partition.height, M4_PITCH, math.floor), "MX")
         place[partitions[column + PORTS_PER_EDGE]] = (x, EDGE_GAP, "R0")
 
     south_row = snap(EDGE_GAP + partition.height + PARTITION_GAP + SRAM_HALO, M4_PITCH, math.ceil)
@@ -191,10 +210,15 @@ def placements(netlist, partition, sram, width, height, channel):
         quarter = 1 if kind == "input" else 3
         centre = column_x[column] + quarter * partition.width / 4
         y = north_row if port < PORTS_PER_EDGE else south_row
+        # Every pair sits alike on the sites and the M5 tracks: the mirrored SRAM on a multiple
+        # of PAIR_GRID and the upright one PAIR_GRID_OFFSET past one. Pairs that sat otherwise
+        # left the router over a thousand spacing faults at their pins.
+        low_x = snap(centre - PAIR_CHANNEL / 2 - sram.width, PAIR_GRID, math.floor)
         if half == "low":
-            place[name] = (snap(centre - PAIR_CHANNEL / 2 - sram.width, SITE_WIDTH), y, "MY")
+            place[name] = (low_x, y, "MY")
         else:
-            place[name] = (snap(centre + PAIR_CHANNEL / 2, SITE_WIDTH), y, "R0")
+            high_x = low_x + snap(sram.width + PAIR_CHANNEL - PAIR_GRID_OFFSET, PAIR_GRID) + PAIR_GRID_OFFSET
+            place[name] = (round(high_x, 4), y, "R0")
     if len(srams) != 32:
         sys.exit(f"expected 32 instances of {SRAM_MASTER}, found {len(srams)}")
     return place, column_x, south_row, north_row
@@ -219,8 +243,27 @@ def lane_pins(netlist, partition, place, height):
     return pins
 
 
+def scan_pins(netlist, place, height):
+    """Scan ports of the chains through a partition, on the outer edge in the channel west of it.
+
+    In func mode these ports keep half a core cycle outside the slice, which no wire across
+    the die meets, while a chain that runs through one partition needs none.
+    """
+    pins = {}
+    for (instance, pin), net in sorted(netlist.connections.items()):
+        if netlist.instances.get(instance) != PARTITION_MASTER or not pin.startswith(("scan_in", "scan_out")):
+            continue
+        if net not in netlist.ports:
+            continue
+        origin_x, _, orientation = place[instance]
+        index = sum(1 for other in pins.values() if other[3] == instance)
+        x = snap(origin_x - SCAN_PIN_INSET - index * SCAN_PIN_PITCH, M5_PITCH) + M5_OFFSET
+        pins[net] = ("M5", round(x, 4), height if orientation == "MX" else 0.0, instance)
+    return {net: value[:3] for net, value in pins.items()}
+
+
 def corner_pins(netlist, lane):
-    """Clock, reset, APB and scan pins up the west edge from the southwest corner, clocks last."""
+    """Clock, reset, APB and test pins up the west edge from the southwest corner, clocks last."""
     others = [bit for bit in netlist.ports if bit not in lane]
     clocks = [bit for bit in others if bit.endswith("clk")]
     order = [bit for bit in others if bit not in clocks] + clocks
@@ -236,10 +279,12 @@ def corner_pins(netlist, lane):
 # writers
 
 def write_floorplan_mk(path, width, height):
+    # The core stops at the partitions' outer edges, so that no grid strap runs in the strip
+    # of lane pins (the router found M7 straps there ending past the die edge).
     Path(path).write_text(
         "# Generated by flow/xbar_top/floorplan.py\n"
         f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n"
-        f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}\n")
+        f"export CORE_AREA = 0 {EDGE_GAP:.3f} {width:.3f} {height - EDGE_GAP:.3f}\n")
 
 
 def write_io_tcl(path, pins):
@@ -251,34 +296,74 @@ def write_io_tcl(path, pins):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def write_macros_tcl(path, place, width, height, bus_bottom, bus_top):
+def crossbar_boxes(column_x, partition, sram, width, height, bus_bottom, bus_top):
+    """Boxes of the crossbar's per-port groups and of the arbiter, by port."""
+    pair_width = 2 * sram.width + PAIR_CHANNEL
+    centre_line = height / 2
+    boxes = {}
+    for port in range(2 * PORTS_PER_EDGE):
+        column = column_x[port % PORTS_PER_EDGE]
+        north = port < PORTS_PER_EDGE
+        input_x = column + partition.width / 4
+        output_x = column + 3 * partition.width / 4
+
+        # input register under the input pair, broadcast register on the centre line
+        edge = bus_top if north else bus_bottom
+        depth = SOURCE_DEPTH if north else -SOURCE_DEPTH
+        boxes[("input", port)] = (input_x - pair_width / 2, min(edge, edge - depth),
+                                  input_x + pair_width / 2, max(edge, edge - depth))
+        boxes[("broadcast", port)] = (input_x - pair_width / 2, centre_line if north else centre_line - BROADCAST_DEPTH,
+                                      input_x + pair_width / 2, centre_line + BROADCAST_DEPTH if north else centre_line)
+
+        # output mux and register under the output pair
+        depth = OUTPUT_DEPTH if north else -OUTPUT_DEPTH
+        boxes[("output", port)] = (output_x - OUTPUT_WIDTH / 2, min(edge, edge - depth),
+                                   output_x + OUTPUT_WIDTH / 2, max(edge, edge - depth))
+
+    arbiter_w, arbiter_h = ARBITER_SIZE
+    boxes[("arbiter", 0)] = (width / 2 - arbiter_w / 2, height / 2 - arbiter_h / 2,
+                             width / 2 + arbiter_w / 2, height / 2 + arbiter_h / 2)
+    return {key: (snap(x0, SITE_WIDTH), snap(y0, ROW_HEIGHT), snap(x1, SITE_WIDTH), snap(y1, ROW_HEIGHT))
+            for key, (x0, y0, x1, y1) in boxes.items()}
+
+
+def write_macros_tcl(path, place, boxes):
     lines = ["# Generated by flow/xbar_top/floorplan.py", "", "set block [ord::get_db_block]", "",
              "# partitions and SRAM pairs"]
     for name, (x, y, orientation) in sorted(place.items()):
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
         lines.append(f"[$block findInst {{{name}}}] setPlacementStatus FIRM")
-
-    arbiter_w, arbiter_h = ARBITER_SIZE
-    ax0 = snap(width / 2 - arbiter_w / 2, SITE_WIDTH)
-    ay0 = snap(height / 2 - arbiter_h / 2, ROW_HEIGHT)
-    ax1, ay1 = round(ax0 + arbiter_w, 4), round(ay0 + arbiter_h, 4)
-    lines += [
-        "",
-        "# centre line of the band",
-        f"set arbiter_box {{{ax0:.3f} {ay0:.3f} {ax1:.3f} {ay1:.3f}}}",
-        f"set crossbar_boxes {{{{0 {bus_bottom:.3f} {ax0:.3f} {bus_top:.3f}}} {{{ax1:.3f} {bus_bottom:.3f} {width:.3f} {bus_top:.3f}}}}}",
-        "source [file join [file dirname [info script]] regions.tcl]",
-    ]
+    lines += ["", "# crossbar groups by port, and the arbiter"]
+    for (kind, port), box in sorted(boxes.items()):
+        lines.append(f"set region_box({kind},{port}) {{{' '.join(f'{v:.3f}' for v in box)}}}")
+    lines += ["source [file join [file dirname [info script]] regions.tcl]",
+              "source [file join [file dirname [info script]] bus.tcl]"]
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def write_mesh(path_tcl, path_toml, width, height):
     """M8 and M9 straps of both nets and the bumps over them, with feed points on the straps."""
-    vdd_offset = MESH_PITCH / 2
-    vss_offset = 0.0
-    centre_x, centre_y = snap(width / 2, MESH_PITCH), snap(height / 2, MESH_PITCH)
-    if abs(centre_x - width / 2) > 1e-6 or abs(centre_y - height / 2) > 1e-6:
-        sys.exit("the die centre is off the mesh grid")
+    centre_x, centre_y = width / 2, height / 2
+
+    # Offsets count from the core's corner, EDGE_GAP above the die's.
+    # A VDD bump sits on the VSS straps' crossing at the die centre, so two VDD straps each way
+    # pass under its pad. VDD straps lie half a pitch from VSS.
+    centres = {("VSS", "x"): centre_x % MESH_PITCH, ("VSS", "y"): centre_y % MESH_PITCH}
+    centres[("VDD", "x")] = (centres[("VSS", "x")] + MESH_PITCH / 2) % MESH_PITCH
+    centres[("VDD", "y")] = (centres[("VSS", "y")] + MESH_PITCH / 2) % MESH_PITCH
+    first = {key: value if value >= MESH_WIDTH else value + MESH_PITCH for key, value in centres.items()
+             if key[0] == "VDD"}
+
+    def straps(net, axis, length):
+        # the grid starts with a VDD strap, and each VSS strap follows its VDD strap
+        value = first[("VDD", axis)] + (MESH_PITCH / 2 if net == "VSS" else 0.0)
+        positions = []
+        while value + MESH_WIDTH / 2 <= length:
+            positions.append(round(value, 3))
+            value += MESH_PITCH
+        return positions
+
+    vertical = {net: straps(net, "x", width) for net in ("VDD", "VSS")}
 
     def lattice(x0, y0):
         margin = BUMP_PAD / 2
@@ -286,26 +371,26 @@ def write_mesh(path_tcl, path_toml, width, height):
         ys = [y0 + j * BUMP_PITCH for j in range(-20, 21) if margin <= y0 + j * BUMP_PITCH <= height - margin]
         return [(round(x, 3), round(y, 3)) for y in ys for x in xs]
 
-    # A VDD bump sits on a VSS strap crossing, so two VDD straps each way pass under its pad.
     bumps = {"VDD": lattice(centre_x, centre_y),
              "VSS": lattice(centre_x + BUMP_PITCH / 2, centre_y + BUMP_PITCH / 2)}
-    offsets = {"VDD": vdd_offset, "VSS": vss_offset}
 
     points = {}
     for net, sites in bumps.items():
         points[net] = []
         for bx, by in sites:
-            for k in range(-3, 4):
-                x = bx + k * MESH_PITCH / 2
-                if abs(x - bx) + MESH_WIDTH / 2 <= BUMP_PAD / 2 and abs((x - offsets[net]) / MESH_PITCH - round((x - offsets[net]) / MESH_PITCH)) < 1e-6:
+            for x in vertical[net]:
+                if abs(x - bx) + MESH_WIDTH / 2 <= BUMP_PAD / 2:
                     for dy in (-MESH_PITCH / 2, 0.0, MESH_PITCH / 2):
-                        points[net].append((round(x, 3), round(by + dy, 3)))
+                        points[net].append((x, round(by + dy, 3)))
+        if len(points[net]) < 2 * len(sites):
+            sys.exit(f"{net}: {len(points[net])} feed points for {len(sites)} bumps; straps miss the pads")
 
     Path(path_tcl).write_text(
         "# Generated by flow/xbar_top/floorplan.py\n"
         f"set mesh_width {MESH_WIDTH}\n"
         f"set mesh_pitch {MESH_PITCH}\n"
-        f"set mesh_vdd_offset {vdd_offset:.3f}\n"
+        f"set mesh_vdd_offset_x {first[('VDD', 'x')]:.3f}\n"
+        f"set mesh_vdd_offset_y {first[('VDD', 'y')] - EDGE_GAP:.3f}\n"
         f"set mesh_spacing {MESH_PITCH / 2 - MESH_WIDTH:.3f}\n"
         f"set bump_pad {BUMP_PAD}\n"
         + "".join(f"set bumps({net}) {{{' '.join(f'{{{x} {y}}}' for x, y in sites)}}}\n" for net, sites in bumps.items())
@@ -341,15 +426,17 @@ def main():
     bus_top = north_row - SRAM_HALO
 
     lane = lane_pins(netlist, partition, place, height)
-    pins = {**lane, **corner_pins(netlist, lane)}
+    scan = scan_pins(netlist, place, height)
+    pins = {**lane, **scan, **corner_pins(netlist, {**lane, **scan})}
 
     gaps = [column_x[0]] + [column_x[i + 1] - column_x[i] - partition.width for i in range(3)]
     gaps.append(width - column_x[-1] - partition.width)
     print("Band")
     print(f"  SRAM rows at y = {south_row:.3f} and {north_row:.3f} um; bus region {bus_bottom:.2f} to {bus_top:.2f} um"
-          f" ({bus_top - bus_bottom:.2f} um, {bus_height:.1f} needed)")
+          f" ({bus_top - bus_bottom:.2f} um)")
     print(f"  channels west to east: {', '.join(f'{g:.3f}' for g in gaps)} um")
-    print(f"  pins: {len(lane)} lane pins on the north and south edges, {len(pins) - len(lane)} at the southwest corner")
+    print(f"  pins: {len(lane)} lane pins on the north and south edges, {len(scan)} scan pins beside their partitions,"
+          f" {len(pins) - len(lane) - len(scan)} at the southwest corner")
     if max(gaps) > MAX_CHANNEL or min(gaps) < MIN_CHANNEL:
         sys.exit("a channel is outside its bounds after snapping")
 
@@ -357,7 +444,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     write_floorplan_mk(out / "floorplan.mk", width, height)
     write_io_tcl(out / "pins.tcl", pins)
-    write_macros_tcl(out / "macros.tcl", place, width, height, bus_bottom, bus_top)
+    boxes = crossbar_boxes(column_x, partition, sram, width, height, bus_bottom, bus_top)
+    write_macros_tcl(out / "macros.tcl", place, boxes)
     bumps, points = write_mesh(out / "mesh.tcl", args.sources, width, height)
     print(f"Bumps: {len(bumps['VDD'])} VDD, {len(bumps['VSS'])} VSS; "
           f"{len(points['VDD'])} and {len(points['VSS'])} feed points in {args.sources}")

@@ -10,8 +10,8 @@ import argparse
 import re
 from pathlib import Path
 
-WIDTH_UM = 115.0
-HEIGHT_UM = 58.0
+WIDTH_UM = 110.322
+HEIGHT_UM = 56.7
 LANES = 4
 
 # layers and pitches of the ASAP7 technology LEF

@@ -1,22 +1,25 @@
 # Rows, keep-outs and well taps of the top
 
-# No rows beside the partitions
-# Their strips hold only the lane pins' wires and the channels, and rows there would be
-# too short for taps.
+# No rows between the SRAM rows and the die edges
+# The partitions fill these strips but for the lane pins' wires, the channels and the gap
+# under the core pins. Rows there would be too short for taps, and the rails in the gap
+# could not reach the M5 straps over the SRAMs.
 set block [ord::get_db_block]
-set strips {}
+set die_height [[$block getDieArea] dy]
+set north [[$block getDieArea] yMax]
+set south [[$block getDieArea] yMin]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "xbar_port" } {
+  if { [[$inst getMaster] getName] ne "fakeregfile_128x64" } {
     continue
   }
   set box [$inst getBBox]
-  set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
-  if { [$box yMin] < [[$block getDieArea] dy] / 2 } {
-    lappend strips [list [[$block getDieArea] yMin] [expr { [$box yMax] + $halo }]]
+  if { [$box yMin] > $die_height / 2 } {
+    set north [expr { min($north, [$box yMax]) }]
   } else {
-    lappend strips [list [expr { [$box yMin] - $halo }] [[$block getDieArea] yMax]]
+    set south [expr { max($south, [$box yMin]) }]
   }
 }
+set strips [list [list [[$block getDieArea] yMin] $south] [list $north [[$block getDieArea] yMax]]]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -29,7 +32,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts "Removed $removed rows beside the partitions"
+puts "Removed $removed rows outside the SRAM rows"
 
 # Keep-outs and taps
 # The rows between the two SRAMs of a buffer are under 14 um long; a lower minimum

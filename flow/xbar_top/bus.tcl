@@ -1,0 +1,76 @@
+# Broadcast buses along the centre line
+#
+# Each broadcast register drives its bit to one mux gate in every output group. Left to the
+# repair, these eight loads along 400 um got trees that ran back and forth across the band.
+# Each bit gets a chain of buffers instead, one at every column's output pairs, west and east
+# of its register; a buffer feeds that column's two output groups and the next buffer.
+# The buffers are kept from the placer's and repair's buffer removal. BUFx4f taps drew slew
+# buffers between them and left eight ends 70 ps short, so they are BUFx6f.
+
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set centre_y [expr { [[$block getDieArea] yCenter] }]
+
+foreach column {0 1 2 3} {
+  lassign $region_box(output,$column) x0 y0 x1 y1
+  set tap_x($column) [expr { ($x0 + $x1) / 2 }]
+}
+
+set taps 0
+foreach key [lsort -dictionary [array names members broadcast,*]] {
+  lassign $region_box($key) x0 y0 x1 y1
+  set register_x [expr { ($x0 + $x1) / 2 }]
+
+  foreach register $members($key) {
+    if { ![regexp {broadcast_data\\?\[(\d+)\\?\]} [$register getName] -> bit] } {
+      continue
+    }
+    set bus [[$register findITerm QN] getNet]
+
+    # loads by output column
+    array unset loads
+    foreach iterm [$bus getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if { [info exists group_of($name)] && [string match output,* $group_of($name)] } {
+        lappend loads([expr { [lindex [split $group_of($name) ,] 1] % 4 }]) $iterm
+      }
+    }
+
+    # chains west and east of the register, nearest column first (columns run west to east)
+    set west {}
+    set east {}
+    foreach column {0 1 2 3} {
+      if { $tap_x($column) < $register_x } {
+        set west [linsert $west 0 $column]
+      } else {
+        lappend east $column
+      }
+    }
+    foreach chain [list $west $east] {
+      set feed $bus
+      foreach column $chain {
+        if { ![info exists loads($column)] } {
+          continue
+        }
+        set name "bus${bit}_tap${column}"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach iterm $loads($column) {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $buffer setLocation [ord::microns_to_dbu $tap_x($column)] $centre_y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        set feed $net
+        incr taps
+      }
+    }
+  }
+}
+puts "Bus taps: $taps buffers on [llength [array names members broadcast,*]] broadcast registers' buses"

@@ -1,0 +1,143 @@
+# Clock tree of core_clk: a trunk from the test mux to the die centre, equal taps to the
+# partitions' core_clk pins, and a register tree that the tree builder makes below the centre.
+# The SRAMs' clock pins are taken off here and tapped from the register tree afterwards.
+
+# Clock wires are priced as M5, on which the tree's trunks are routed; the platform's
+# clock value is nearer M2's.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set pin_master [$db findMaster BUFx24_ASAP7_75t_L]
+
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Sinks of the test mux's output
+set root [[[$block findInst u_port0] findITerm core_clk] getNet]
+set partition_pins {}
+set ::sram_clock_pins {}
+set register_pins {}
+foreach iterm [$root getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set mux $iterm
+    continue
+  }
+  switch [[[$iterm getInst] getMaster] getName] {
+    xbar_port { lappend partition_pins $iterm }
+    fakeregfile_128x64 { lappend ::sram_clock_pins $iterm }
+    default { lappend register_pins $iterm }
+  }
+}
+puts "core_clk: [llength $partition_pins] partition pins, [llength $::sram_clock_pins] SRAM pins,\
+  [llength $register_pins] register and clock gate pins"
+
+# Band and die centre
+set die [$block getDieArea]
+set centre_x [ord::dbu_to_microns [$die xCenter]]
+set centre_y [ord::dbu_to_microns [$die yCenter]]
+set band_bottom 1e9
+set band_top 0
+foreach row [$block getRows] {
+  set band_bottom [expr { min($band_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]]) }]
+  set band_top [expr { max($band_top, [ord::dbu_to_microns [[$row getBBox] yMax]]) }]
+}
+
+# Trunk
+# A buffer beside the mux, then up the band's west end to the centre line and east to
+# the die centre, a buffer about every 80 um.
+lassign [location $mux] mux_x mux_y
+set points [list [list $mux_x [expr { $mux_y + 1.0 }]] [list $mux_x $centre_y]]
+set steps [expr { int(ceil(($centre_x - $mux_x) / 80.0)) }]
+for { set step 1 } { $step <= $steps } { incr step } {
+  lappend points [list [expr { $mux_x + ($centre_x - $mux_x) * $step / $steps }] $centre_y]
+}
+set feed $root
+set index 0
+foreach point $points {
+  set feed [clock_buffer core_clk_trunk$index $trunk_master $feed {*}$point]
+  incr index
+}
+set centre $feed
+
+# Partition taps
+# An H along the centre line: one branch for each half, one tap for each column under
+# its partitions' pins, and a driver beside each pin at the band's edge.
+foreach iterm $partition_pins {
+  lassign [location $iterm] x y
+  set column [expr { round($x) }]
+  lappend columns($column) $iterm
+}
+set column_xs [lsort -real [array names columns]]
+if { [llength $column_xs] != 4 } {
+  utl::error FLW 2 "expected the partitions' core_clk pins in four columns, found [llength $column_xs]"
+}
+foreach half {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
+  set half_x [expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 }]
+  set half_net [clock_buffer core_clk_$half $tap_master $centre $half_x $centre_y]
+  foreach column $pair {
+    set pin_x [[lindex $columns($column) 0] getAvgXY]
+    set column_net [clock_buffer core_clk_column$column $tap_master $half_net [ord::dbu_to_microns [lindex $pin_x 1]] $centre_y]
+    foreach iterm $columns($column) {
+      lassign [location $iterm] x y
+      set name [[$iterm getInst] getName]
+      set edge [expr { $y > $centre_y ? $band_top - 1.0 : $band_bottom + 1.0 }]
+      $iterm disconnect
+      $iterm connect [clock_buffer core_clk_$name $pin_master $column_net $x $edge]
+    }
+  }
+}
+
+# Register tree
+# The tree builder makes it below one buffer at the centre, and under every clock gate.
+set registers [clock_buffer core_clk_registers $tap_master $centre $centre_x $centre_y]
+foreach iterm $register_pins {
+  $iterm disconnect
+  $iterm connect $registers
+}
+foreach iterm $::sram_clock_pins {
+  $iterm disconnect
+}
+
+proc gated_nets {nets} {
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set gated [[[$iterm getInst] findITerm GCLK] getNet]
+        if { $gated ne "NULL" } {
+          lappend found $gated
+        }
+      }
+    }
+  }
+  if { [llength $found] > 0 } {
+    lappend found {*}[gated_nets $found]
+  }
+  return $found
+}
+
+set pclk_root [[[$block findInst u_pclk_mux/_03_] findITerm Y] getNet]
+set tree_nets [list $registers $pclk_root]
+lappend tree_nets {*}[gated_nets $tree_nets]
+puts "Tree builder nets: [llength $tree_nets], clock gates' outputs included"
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_skew 50 \
+  -clk_nets [lmap net $tree_nets { $net getName }]]

@@ -1,0 +1,15 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+xbar_port_place_before,2026-12-20,xbar_port,place,35.7,0,7.7,,,,b1d1f22,placed before the reset and overflow registers; ideal clocks; hold is the fast corner
+xbar_port_synth,2026-12-20,xbar_port,synth,44,,,,,3004.7,1bb2981,synthesis estimate after the reset and overflow registers; 19561 cells
+xbar_port_place,2026-12-20,xbar_port,place,98.4,0,7.7,,,,1bb2981,slow setup and fast hold; ideal clocks; 22173 instances
+xbar_top_place_stub,2026-12-20,xbar_top,place,43.0,0,47.0,26,,,4ada5ca,stand-in partition abstract (110.3 x 56.7 um) with arc-less Liberty; crossbar groups by port; slow corner; overflow is the trial global route's total
+xbar_top_place_views,2026-12-20,xbar_top,place,-312.7,-20453.4,50.8,301,,,4ada5ca,partition views from its placed layout; repair trees on the broadcast nets ran back and forth across the band
+xbar_top_place_bus,2026-12-20,xbar_top,place,-69.8,-365.7,51.2,269,,,4ada5ca,a BUFx4f chain per broadcast bit with a tap at each column; scan pins of partition chains beside their partitions
+xbar_top_place,2026-12-20,xbar_top,place,58.9,0,51.9,425,,6287.8,4ada5ca,BUFx6f bus taps; slow setup and hold; fast hold +2.7 ps; 58679 cells; area is standard cells
+xbar_port_route_1,2026-12-20,xbar_port,route,1.5,0,18.9,0,0,3948,1bb2981,first routed run; shift constraints read before their scenes so port hold padded by about 60 ps (3059+663 hold buffers); sign-off slack +18.8/+16.2 ps; electrical failed on 10 scan_en inverter pins (0.365 ns for 0.32)
+xbar_port_cts,2026-12-20,xbar_port,cts,31.6,0,18.4,,,,1bb2981,one corner a session; placement estimates; both modes met; hold is the worst of func and shift at fast; 1406 hold buffers
+xbar_port_route,2026-12-20,xbar_port,route,30.4,0,18.0,0,0,3758,1bb2981,extracted SPEF of 6_final; both modes met at slow and fast; 200 more hold buffers at global route; router 0 violations
+xbar_top_place_routed_views,2026-12-20,xbar_top,place,80.0,0,51.6,388,,6054.0,4ada5ca,partition views from its routed layout; taller arbiter box; slow setup and hold; fast hold +2.7 ps; overflow is the trial route's
+xbar_top_cts,2026-12-20,xbar_top,cts,-7.4,-31.3,22.6,,,6694.9,4ada5ca,own trunk and partition taps with a register tree below the centre; slow setup; fast hold; placement estimates
+xbar_top_route,2026-12-20,xbar_top,route,-25.6,-51.3,2.5,,0,7468.7,4ada5ca,extracted; slow setup and fast hold; core_clk registers 328 to 470 ps slow and 181 to 256 fast; partition pins 252 and 145 ps
+xbar_top_place_final,2026-12-20,xbar_top,place,61.2,0,51.4,316,,6168.6,4ada5ca,pairs on a common site and track grid; core inset by the lane strip; slow setup and hold; fast hold +2.7 ps; area counts taps
