@@ -16,6 +16,12 @@
 #   synth-xbar_top     top netlist with the partition as a black box, $(TOP_DIR)/synth/xbar_top.v
 #   floorplan-xbar_port  outline and pin script from the partition netlist
 #   place-xbar_port    floorplan, grid, placement and its timing repair, then placed timing and DEF
+#   cts-xbar_port      clock trees, then timing repair in both modes
+#   route-xbar_port    global route with timing repair, detailed route, fill cells
+#   report-xbar_port   timing of a saved stage (REPORT_ODB) at both corners, in both modes
+#   final-xbar_port    final report, DEF, netlist and GDS, copied to $(PORT_DIR)/final
+#   views-xbar_port    abstract and timing views in $(PORT_DIR)/views, from the final layout
+#                      once it exists (VIEWS_FROM=place or final)
 #   ci-xbar_port       through global placement, then the checks of flow/check_placed.tcl
 #   test-check-placed  the placed checks, seen to fail on a constraint that names nothing
 #   eqcheck-xbar_port  the netlist of ci-xbar_port proved equal to the RTL
@@ -45,7 +51,8 @@ LIB_SS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_2111
 # first flow result that it invalidates, so that dates follow content.
 update = cmp -s $(1) $(2) || { cp $(1) $(2) && rm -f $(3); }
 
-.PHONY: synth-xbar_port synth-xbar_top floorplan-xbar_port place-xbar_port ci-xbar_port eqcheck-xbar_port early-xbar_port \
+.PHONY: synth-xbar_port synth-xbar_top floorplan-xbar_port place-xbar_port cts-xbar_port route-xbar_port final-xbar_port \
+	ci-xbar_port eqcheck-xbar_port early-xbar_port views-xbar_port report-xbar_port \
 	port-inputs ci-early early-ci-xbar_port early-synth-xbar_top test-check-placed
 
 # Synthesis
@@ -72,9 +79,13 @@ $(TOP_DIR)/synth/done: $(TOP_FILES) design.json tools/synth.tcl constraints/xbar
 PORT_RESULTS = $(CURDIR)/$(PORT_DIR)/results/asap7/xbar_port/base
 PORT_INPUTS = $(CURDIR)/$(PORT_DIR)/inputs
 PORT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL*
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
+# rx and tx trees have 80 ps of skew in all, so half is left to the build and
+# the rest to routing and the lane registers' own branch.
+PORT_TREE_ARGS = -max_skew 40
 PORT_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/xbar_port/config.mk WORK_HOME=$(CURDIR)/$(PORT_DIR) \
-	XBAR_INPUTS=$(PORT_INPUTS) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	XBAR_INPUTS=$(PORT_INPUTS) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) XBAR_TREE_ARGS='$(PORT_TREE_ARGS)' \
 	DONT_USE_CELLS='$(PORT_DONT_USE)' -o $(PORT_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 floorplan-xbar_port: $(PORT_DIR)/floorplan/done
@@ -101,10 +112,17 @@ port-inputs: $(PORT_DIR)/floorplan/done
 	$(call update,flow/xbar_port/post_floorplan.tcl,$(PORT_INPUTS)/post_floorplan.tcl,$(PORT_RESULTS)/2_1_floorplan.odb)
 	$(call update,flow/xbar_port/pdn.tcl,$(PORT_INPUTS)/pdn.tcl,$(PORT_RESULTS)/2_4_floorplan_pdn.odb)
 	$(call update,flow/xbar_port/post_global_place.tcl,$(PORT_INPUTS)/post_global_place.tcl,$(PORT_RESULTS)/3_3_place_gp.odb)
+	$(call update,flow/xbar_port/clock_route.mk,$(PORT_INPUTS)/clock_route.mk,$(PORT_RESULTS)/4_1_cts.odb)
+	$(call update,flow/xbar_port/pre_cts.tcl,$(PORT_INPUTS)/pre_cts.tcl,$(PORT_RESULTS)/4_1_cts.odb)
 	$(call update,flow/xbar_port/post_cts.tcl,$(PORT_INPUTS)/post_cts.tcl,$(PORT_RESULTS)/4_1_cts.odb)
+	$(call update,constraints/xbar_port/shift.sdc,$(PORT_INPUTS)/shift.sdc,$(PORT_RESULTS)/4_1_cts.odb)
+	$(call update,flow/xbar_port/modes.tcl,$(PORT_INPUTS)/modes.tcl,$(PORT_RESULTS)/4_1_cts.odb)
 
+# The flow's clock tree starts from 3_place.odb, which it copies from before
+# the post-placement repair, so the repaired placement is put in its stead.
 place-xbar_port: port-inputs
-	$(PORT_FLOW) place_repair_timing
+	$(PORT_FLOW) place_repair_timing $(PORT_RESULTS)/3_place.sdc
+	$(call update,$(PORT_RESULTS)/3_6_place_repair_timing.odb,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/4_1_cts.odb)
 	$(MAKE) --no-print-directory $(PORT_DIR)/place/xbar_port.def
 
 # Placed timing at each corner, and the placed DEF and netlist
@@ -115,6 +133,33 @@ $(PORT_DIR)/place/xbar_port.def: $(PORT_RESULTS)/3_6_place_repair_timing.odb
 	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xbar_port/report_placed.tcl RUN_LOG_NAME_STEM=3_report_slow \
 		XBAR_ODB=3_6_place_repair_timing.odb XBAR_CORNER=slow XBAR_OUT=$(CURDIR)/$(PORT_DIR)/place > /dev/null
 	cat $(PORT_DIR)/place/timing_slow.txt $(PORT_DIR)/place/timing_fast.txt
+
+# Clock tree, routing and finishing; the flow saves a database after each step
+cts-xbar_port: place-xbar_port
+	$(PORT_FLOW) cts
+
+# Timing of a saved stage at both corners and in both modes
+REPORT_ODB ?= 4_1_cts.odb
+REPORT_PARASITICS ?= placement
+report_stage = $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xbar_port/report_stage.tcl RUN_LOG_NAME_STEM=8_report_$(1) \
+	XBAR_ODB=$(REPORT_ODB) XBAR_CORNER=$(1) XBAR_PARASITICS=$(REPORT_PARASITICS) XBAR_SPEF=$(REPORT_SPEF) \
+	XBAR_SDC=$(CURDIR)/constraints/xbar_port/func.sdc XBAR_SHIFT_SDC=$(CURDIR)/constraints/xbar_port/shift.sdc \
+	XBAR_OUT=$(CURDIR)/$(PORT_DIR)/reports/$(basename $(REPORT_ODB)) > /dev/null
+
+report-xbar_port:
+	$(call report_stage,slow)
+	$(call report_stage,fast)
+	cat $(PORT_DIR)/reports/$(basename $(REPORT_ODB))/timing_*.txt
+
+route-xbar_port: cts-xbar_port
+	$(PORT_FLOW) route
+
+final-xbar_port: route-xbar_port
+	$(PORT_FLOW) finish
+	mkdir -p $(PORT_DIR)/final
+	$(call update,$(PORT_RESULTS)/6_final.def,$(PORT_DIR)/final/xbar_port.def,)
+	$(call update,$(PORT_RESULTS)/6_final.gds,$(PORT_DIR)/final/xbar_port.gds,)
+	$(call update,$(PORT_RESULTS)/6_final.v,$(PORT_DIR)/final/xbar_port.v,)
 
 ci-xbar_port: port-inputs
 	$(PORT_FLOW) $(PORT_RESULTS)/3_3_place_gp.odb
@@ -129,6 +174,34 @@ test-check-placed: ci-xbar_port
 		XBAR_SDC_BASE=$(PORT_INPUTS)/func.sdc > /dev/null 2>&1
 	grep -q "^FAIL constraint matches nothing: get_pins u_missing_sync" $(PORT_DIR)/ci_bad/check_placed.txt
 	test $$(grep -c "^FAIL" $(PORT_DIR)/ci_bad/check_placed.txt) -eq 1
+
+# Hand-off views: abstract and a timing view for each corner, each corner in
+# a session of its own. VIEWS_FROM is place or final; the final layout is
+# taken once it exists.
+VIEWS_DIR = $(CURDIR)/$(PORT_DIR)/views
+VIEWS_FROM ?= $(if $(wildcard $(PORT_RESULTS)/6_final.odb),final,place)
+VIEWS_ODB_place = 3_place.odb
+VIEWS_ODB_final = 6_final.odb
+VIEWS_TREE_place = 0
+VIEWS_TREE_final = 1
+VIEWS_LIBS_slow = SLOW_LIB_FILES
+VIEWS_LIBS_fast = FAST_LIB_FILES
+VIEWS_LIBS_typical = TC_NLDM_LIB_FILES
+
+views_run = $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xbar_port/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(1) \
+	XBAR_ODB=$(VIEWS_ODB_$(VIEWS_FROM)) XBAR_CLOCK_TREE=$(VIEWS_TREE_$(VIEWS_FROM)) XBAR_CORNER=$(1) \
+	XBAR_LIB_VAR=$(VIEWS_LIBS_$(1)) XBAR_SPEF=$(PORT_RESULTS)/6_final.spef XBAR_VIEW_SDC=$(VIEWS_DIR)/func_views.sdc \
+	XBAR_OUT=$(VIEWS_DIR) > /dev/null
+
+views-xbar_port:
+	test -f $(PORT_RESULTS)/$(VIEWS_ODB_$(VIEWS_FROM))
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/xbar_port/func.sdc > $(VIEWS_DIR)/func_views.sdc
+	$(call views_run,slow)
+	$(call views_run,fast)
+	$(call views_run,typical)
+	echo "$(VIEWS_FROM) $(VIEWS_ODB_$(VIEWS_FROM))" > $(VIEWS_DIR)/source.txt
+	ls -l $(VIEWS_DIR)
 
 # Equivalence of the globally placed netlist, scan held off
 PORT_EQ = $(PORT_DIR)/eqcheck
