@@ -1,16 +1,17 @@
 # Doubs-XBAR: build, test and sign-off entry points
 #
 #   make            synthesis and placement of both levels
-#   make ci         what CI runs on every landing (about 20 minutes)
+#   make ci         what CI runs on every landing
 #   make signoff    every level from a clean checkout to GDS, then sign-off (outside CI)
 #   make model      model checking and the reference model's tests (outside CI)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 BUILD ?= build
-THREADS ?= 8
+THREADS ?= 6
+SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-model signoff model clean
+.PHONY: all ci ci-function ci-layout ci-model signoff clean
 
 all: place-xbar_port place-xbar_top
 
@@ -22,13 +23,34 @@ all: place-xbar_port place-xbar_top
 
 # Sign-off checks that need only the sources
 ci-function:
-	signoff run signoff/xbar_port.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/xbar_port.function
-	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/xbar_top.function
+	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/xbar_top.function
+	signoff run signoff/xbar_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/xbar_port.function
 
 ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-ci: ci-model ci-function ci-xbar_port eqcheck-xbar_port ci-early ci-floorplan
+# The partition through global placement with its checks, its equivalence
+# proof, early sign-off at both levels and the floorplan check
+ci-layout:
+	$(MAKE) ci-xbar_port
+	$(MAKE) test-check-placed
+	$(MAKE) eqcheck-xbar_port
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
+
+# The layout runs on cores 0 to THREADS-1 and the sign-off checks beside it.
+ci: ci-model
+	$(MAKE) -j 2 --output-sync=target ci-function ci-layout
+
+# From a clean checkout: both levels to GDS, sign-off of the partition, then
+# of the top (which needs the partition's run), then the own reports.
+signoff:
+	$(MAKE) final-xbar_port
+	$(MAKE) views-xbar_port VIEWS_FROM=final
+	signoff run signoff/xbar_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port
+	$(MAKE) final-xbar_top
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top
+	$(MAKE) scan-flush-xbar_port scan-xcheck-rtl report-gray-buses report-clocks report-flat-timing report-targets
 
 clean:
 	rm -rf $(BUILD)/*
