@@ -31,12 +31,14 @@ ci-model:
 
 # The partition through global placement with its checks, its equivalence
 # proof, early sign-off at both levels and the floorplan check
+# The layout flow runs its own stages in order: -j1 keeps the parallel job
+# slots of the ci target out of it.
 ci-layout:
-	$(MAKE) ci-xbar_port
-	$(MAKE) test-check-placed
-	$(MAKE) eqcheck-xbar_port
-	$(MAKE) ci-early
-	$(MAKE) ci-floorplan
+	$(MAKE) -j1 ci-xbar_port
+	$(MAKE) -j1 test-check-placed
+	$(MAKE) -j1 eqcheck-xbar_port
+	$(MAKE) -j1 ci-early
+	$(MAKE) -j1 ci-floorplan
 
 # The layout runs on cores 0 to THREADS-1 and the sign-off checks beside it.
 ci: ci-model
