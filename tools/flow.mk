@@ -193,7 +193,7 @@ views_run = $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/xbar_port/write_views.tcl
 	XBAR_LIB_VAR=$(VIEWS_LIBS_$(1)) XBAR_SPEF=$(PORT_RESULTS)/6_final.spef XBAR_VIEW_SDC=$(VIEWS_DIR)/func_views.sdc \
 	XBAR_OUT=$(VIEWS_DIR) > /dev/null
 
-views-xbar_port:
+views-xbar_port: $(if $(filter final,$(VIEWS_FROM)),final-xbar_port,place-xbar_port)
 	test -f $(PORT_RESULTS)/$(VIEWS_ODB_$(VIEWS_FROM))
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/xbar_port/func.sdc > $(VIEWS_DIR)/func_views.sdc
