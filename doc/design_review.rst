@@ -32,7 +32,7 @@ First review
        grant returns both. Grant and accept overlap the last two cycles of a
        transfer, so transfers still run every four cycles.
      - model, hotspot
-     - fix in the specification; test planned
+     - fixed; arbiter model and hotspot run pass (bench at f6a0fcd)
    * - R2
      - At depth 8 the deskew must take 12 ns of skew. The late lane's marker
        lands at 12 ns and is seen after two synchronizer flops at about
@@ -44,7 +44,7 @@ First review
        the second synchronizer flop. The specification derives the 3.5 ns
        against the 4 ns of the two spare words.
      - skew, Gray-bus delay table at both corners
-     - fix in the specification; test planned
+     - fixed; skew run passes at 20 ns; Gray bus table within limits on the partition's clock-tree database (estimate)
    * - R3
      - Port 3's lane FIFOs are empty at pointer 8. An rx reset alone returns
        the write pointers to 0, and the still locked core side reads eight
@@ -55,7 +55,7 @@ First review
        into the other clock. An rx reset drops lock and abandons the partial
        cell, and a tx reset stops the egress taking cells.
      - reset_rx, reset_tx, reset_core
-     - fix in the specification; test planned
+     - fixed; reset_rx, reset_tx and reset_core runs pass
    * - R4
      - A core reset alone clears the VOQs and restarts the freed counts at 0
        while the line card still counts 9 sent against 7 freed. It stops
@@ -66,7 +66,7 @@ First review
        flagged idle cells carrying the true counts. The ingress drops data
        until the line card's echo.
      - model, reset_core
-     - fix in the specification; test planned
+     - fixed; credit model and reset_core run pass
    * - R5
      - A cell with a bad header check loses its VOQ credit until an rx reset,
        which does not touch the core-side counts, so at a bit error rate of
@@ -78,7 +78,7 @@ First review
        destination in rotation, and a gap against the received count is
        reported freed. A full-VOQ drop is reported freed at once.
      - model, errors
-     - fix in the specification; test planned
+     - fixed; credit model and errors run pass
    * - R6
      - With a marker every 256 lane cycles, always between cells, 255 cycles
        remain and three of them can hold no cell. No port can exceed 63 of
@@ -87,7 +87,7 @@ First review
      - A marker after every 64 cell slots, a period of 257 lane cycles. Line
        rate is one cell per 8.03 ns.
      - workload (throughput_pct at least 99)
-     - fix in the specification; test planned
+     - fixed; workload reads 99.33
    * - R7
      - Four credits per VOQ exactly cover a 256 ns loop, but about 65 ns of it
        lies inside the slice, including two queued idle cells in the tx FIFO,
@@ -99,7 +99,7 @@ First review
        specification splits the loop into 65 ns for the slice and 125 ns for
        the line card.
      - workload, with the line card model at its full share
-     - fix in the specification; test planned
+     - fixed; workload reads 99.33 with the line card at its 125 ns share
    * - R8
      - The SRAM's 212 signal pins lie on one 33.6 um edge. Turned R90 to face
        the centre it is 33.6 um wide, so four per port need 134 um under a
@@ -110,7 +110,7 @@ First review
        across a narrow channel. The band is 2 x (33.6 um plus halos) plus
        about 56 um of bus region, about 140 um.
      - floorplan check in CI, top placement and global route with no overflow
-     - fix in the specification; test planned
+     - fixed; floorplan check passes on the placed top; the routed top has no DRC marker
    * - R9
      - RX data is held 100 ps after rx_clk at the pin. With 150 ps of rx clock
        insertion at the input register, hold slack is about -58 ps on all 132
@@ -121,7 +121,7 @@ First review
        cells on the inputs.
      - sign-off hold at the fast corner on the rx ports, clock insertion
        report per rx clock
-     - fix in the specification; test planned
+     - fixed; partition sign-off hold and port skew pass at all corners
 
 Second review
 -------------
@@ -149,7 +149,7 @@ Second review
        and the line card's echo carries its received and returned counts.
        Each sender restarts its sent count from the receiver's received count.
      - resync, reset_rx, reset_tx, model
-     - fix in the specification; test planned
+     - fixed; credit model, reset_rx, reset_tx and model runs pass
    * - S2
      - Port 2's egress is taking a cell when p2_tx_rst_n falls just before a
        core_clk edge. With an unsynchronized assertion the reset reaches the
@@ -164,7 +164,7 @@ Second review
        side's reset, each synchronized on its own.
      - reset_tx, reset_rx (reset edge swept across the core_clk period),
        sign-off clock-domain crossing check
-     - fix in the specification; test planned
+     - fixed; sign-off crossings pass on the partition; RTL simulation cannot show the setup-window case
    * - S3
      - After a core reset every count is 0, and flagged cells keep reaching
        the line card for a round trip. On the first the line card sets sent to
@@ -176,7 +176,7 @@ Second review
        receives an unflagged header, and the ingress takes data only from
        unflagged cells after the echo.
      - resync, reset_core, model
-     - fix in the specification; test planned
+     - fixed; credit model, reset_core and model runs pass
    * - S4
      - A burst error changes a cell's destination from A to B and the 8-bit
        header check still passes. The CRC-32 fails, so the cell is dropped,
@@ -188,7 +188,7 @@ Second review
        credit fields included. Its credit comes back through the sent count of
        a later good cell.
      - errors
-     - fix in the specification; test planned
+     - fixed; errors run passes
    * - S5
      - At depth 8 and 12 ns of skew the pop comes at about 13.8 to 15.4 ns and
        the early lane reuses the entry at 16 ns, so no data is lost. The read
@@ -200,7 +200,7 @@ Second review
        synchronized write pointer is more than DESKEW_DEPTH ahead of its read
        pointer. The returned read pointer is not used for it.
      - skew
-     - fix in the specification; test planned
+     - fixed; skew run keeps LANE_ERR at 0 at 20 ns
 
 Found while writing the specification
 -------------------------------------
@@ -230,7 +230,7 @@ plan. They are worked the same way.
        resync began. The line card answers within 500 ns, so every old echo
        has arrived by then.
      - resync (tx reset within one loop time after a handshake)
-     - fix in the specification; test planned
+     - fixed; credit model with the wait passes, reset_rx and model runs pass
    * - P2
      - The egress loop is about 174 ns, which holds 22 cells at line rate, but
        the line card receive credit reset to 16. A port left at its reset
@@ -238,4 +238,4 @@ plan. They are worked the same way.
      - medium
      - LC_CREDIT resets to 32.
      - apb (reset value), workload
-     - fix in the specification; test planned
+     - fixed; apb run checks the reset value, workload passes
