@@ -13,3 +13,5 @@ xbar_top_place_routed_views,2026-12-20,xbar_top,place,80.0,0,51.6,388,,6054.0,4a
 xbar_top_cts,2026-12-20,xbar_top,cts,-7.4,-31.3,22.6,,,6694.9,4ada5ca,own trunk and partition taps with a register tree below the centre; slow setup; fast hold; placement estimates
 xbar_top_route,2026-12-20,xbar_top,route,-25.6,-51.3,2.5,,0,7468.7,4ada5ca,extracted; slow setup and fast hold; core_clk registers 328 to 470 ps slow and 181 to 256 fast; partition pins 252 and 145 ps
 xbar_top_place_final,2026-12-20,xbar_top,place,61.2,0,51.4,316,,6168.6,4ada5ca,pairs on a common site and track grid; core inset by the lane strip; slow setup and hold; fast hold +2.7 ps; area counts taps
+xbar_top_route_pclk_trunk,2026-12-20,xbar_top,route,39.9,0,2.3,,0,7224.1,4ada5ca,pclk tree behind a trunk like core_clk's; extracted; slow setup and fast hold (slow hold +14.5 ps); GDS with the partition merged
+xbar_top_signoff_slack,2026-12-20,xbar_top,signoff,21.4,,-193.8,,,,4ada5ca,signoff --only slack and electrical on the routed top: func setup and hold met; shift output hold at the tx lanes -193.8 ps and 20 pclk-to-core hold ends -99.7 ps; port_buffers fails

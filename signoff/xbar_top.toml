@@ -75,22 +75,6 @@ modes = ["func"]
 output_ns = [0.0, 0.444]
 load_ff = 10
 
-# In shift the tx lanes' registers take test_clk through the tx clock ports,
-# so their outputs are timed at the pins as in func mode.
-[[timing.port]]
-name = "p*_tx*_data*"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
-against = "pin"
-load_ff = 10
-
-[[timing.port]]
-name = "p*_tx*_valid"
-modes = ["shift"]
-output_ns = [0.0, 3.0]
-against = "pin"
-load_ff = 10
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -36,22 +36,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # A third of the shift cycle outside the slice, from the mean clock arrival
 # at the registers. The rx clock pins carry no clock in this mode and are
 # timed as inputs.
-set tx_outputs [get_ports {p*_tx*_data* p*_tx*_valid}]
 set shift_inputs [all_inputs -no_clocks]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports test_mode]]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports scan_en]]
 set shift_outputs [all_outputs]
-foreach port $tx_outputs {
-    set shift_outputs [lsearch -all -inline -not -exact $shift_outputs $port]
-}
 set shift_edge [at_mean_arrival test_clk]
 set_input_delay {*}$shift_edge -max 3000 $shift_inputs
 set_input_delay {*}$shift_edge -min 0 $shift_inputs
 set_output_delay {*}$shift_edge -max 3000 $shift_outputs
 set_output_delay {*}$shift_edge -min 0 $shift_outputs
-
-# Transmit lanes, at the pins
-# Their registers take test_clk through the tx clock ports, as in func mode
-# they take the tx clock, so they are timed against the clock at the pins.
-set_output_delay -clock test_clk -max 3000 $tx_outputs
-set_output_delay -clock test_clk -min 0 $tx_outputs

@@ -77,6 +77,26 @@ foreach point $points {
 }
 set centre $feed
 
+# pclk trunk
+# While shifting, pclk's registers take test_clk as the core's do, and paths run between
+# the two trees. pclk's tree therefore starts at the die centre too, behind a trunk like
+# core_clk's, two rows above it. Its own tree was 200 ps shorter, which failed hold in shift.
+set pclk_mux [[[$block findInst u_pclk_mux/_03_] findITerm Y] getNet]
+set pclk_pins [lsearch -all -inline -not [lmap iterm [$pclk_mux getITerms] { expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
+set feed $pclk_mux
+set index 0
+foreach point $points {
+  lassign $point x y
+  set feed [clock_buffer pclk_trunk$index $trunk_master $feed $x [expr { $y + 0.54 }]]
+  incr index
+}
+set pclk_root $feed
+foreach iterm $pclk_pins {
+  $iterm disconnect
+  $iterm connect $pclk_root
+}
+puts "pclk: [llength $pclk_pins] pins moved behind its trunk"
+
 # Partition taps
 # An H along the centre line: one branch for each half, one tap for each column under
 # its partitions' pins, and a driver beside each pin at the band's edge.
@@ -134,7 +154,6 @@ proc gated_nets {nets} {
   return $found
 }
 
-set pclk_root [[[$block findInst u_pclk_mux/_03_] findITerm Y] getNet]
 set tree_nets [list $registers $pclk_root]
 lappend tree_nets {*}[gated_nets $tree_nets]
 puts "Tree builder nets: [llength $tree_nets], clock gates' outputs included"
