@@ -2,22 +2,9 @@
 #
 # Inputs are copied into $(TOP_INPUTS) only when their content differs, and a changed input
 # removes the results of its stage and every later one, so a run restarts where it must.
-# The partition's abstract and timing views come from views-xbar_port. PORT_STUB=1 takes the
-# stand-in abstract with arc-less Liberty instead, for early work on the floorplan, and an empty
-# PORT_VIEWS_TARGET (and PORT_FINAL_TARGET) takes the views (and the partition's GDS) as they
-# stand without asking the partition's flow.
-#
-# Targets:
-#   floorplan-xbar_top      die, partitions, SRAMs, regions, pins and grid; DEF in $(TOP_BUILD)/floorplan.def
-#   place-xbar_top          placement and its timing repair; placed DEF and timing at both corners
-#   cts-xbar_top            clock tree with its timing repair, and its timing and clock arrivals
-#   route-xbar_top          global and detailed route, and routed timing at both corners
-#   final-xbar_top          fill, final report and GDS
-#   image-xbar_top          doc/layout_top.png from the placed DEF
-#   check-floorplan-xbar_top  scripts/check_floorplan.py on the placed DEF
-#   test-check-floorplan    the same check, seen to fail on a placed DEF with one SRAM turned
-#   early-xbar_top          early sign-off on the placed DEF
-#   ci-floorplan            placement and both floorplan checks
+# The partition's views come from views-xbar_port and its GDS from final-xbar_port. Empty
+# PORT_VIEWS_TARGET and PORT_FINAL_TARGET take both as they stand, and PORT_STUB=1 takes the
+# stand-in abstract with arc-less Liberty, for early work on the floorplan.
 
 TOP_BUILD   := $(BUILD)/xbar_top
 TOP_INPUTS  := $(abspath $(TOP_BUILD)/inputs)
