@@ -57,7 +57,8 @@ foreach key [lsort -dictionary [array names members broadcast,*]] {
         }
         set name "bus${bit}_tap${column}"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # A netlist keeps instance and net names in one name space.
+        set net [odb::dbNet_create $block "${name}_out"]
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $net
         foreach iterm $loads($column) {
