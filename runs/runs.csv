@@ -15,3 +15,4 @@ xbar_top_route,2026-12-20,xbar_top,route,-25.6,-51.3,2.5,,0,7468.7,4ada5ca,extra
 xbar_top_place_final,2026-12-20,xbar_top,place,61.2,0,51.4,316,,6168.6,4ada5ca,pairs on a common site and track grid; core inset by the lane strip; slow setup and hold; fast hold +2.7 ps; area counts taps
 xbar_top_route_pclk_trunk,2026-12-20,xbar_top,route,39.9,0,2.3,,0,7224.1,4ada5ca,pclk tree behind a trunk like core_clk's; extracted; slow setup and fast hold (slow hold +14.5 ps); GDS with the partition merged
 xbar_top_signoff_slack,2026-12-20,xbar_top,signoff,21.4,,-193.8,,,,4ada5ca,signoff --only slack and electrical on the routed top: func setup and hold met; shift output hold at the tx lanes -193.8 ps and 20 pclk-to-core hold ends -99.7 ps; port_buffers fails
+xbar_port_signoff,2026-12-20,xbar_port,signoff,31.6,0,17.7,0,0,3734.9,1bb2981,SIGNOFF PASS (run 2 with --record); run 1 failed exceptions (shift false path matched nothing) and gatesim (top crossbar assertion at 0 ns)

@@ -91,10 +91,24 @@ The assertion is disabled only while the crossbar's reset is not 1. From a
 random or an all-ones start state the top's reset pipeline can begin at 1, so
 the check is live on the first edge, against a select register that holds
 random bits. The RTL bench starts from a state in which the reset is low and
-passes. The fault is in the top's RTL and is not mended here. It stands in
-``signoff/pending``.
+passes. The fault lay in the top's RTL and bench, outside the partition, and
+was not mended here. By run 2 those files had changed in the working tree,
+and all 24 runs passed (workload 99.32% on every start state).
 
 The record error needs a run with ``--record``, which run 2 is.
+
+Run 2: whole run with the record
+--------------------------------
+
+Run 2 (``--record``) on the same layout, with the cut moved out of the
+constraints, ended in SIGNOFF PASS by its ``report.json``: every check passed
+or had nothing to judge (frozen, macros, antenna, rebuilt, levels, goals,
+faults, and record, whose row this run wrote into ``runs/signoff.csv``). The
+console log stops after the slack check, though the report holds every check.
+The figures are those in the table above. Still not judged: DRC covered 36 of
+the die's 72 windows, LVS traced metal without extracting devices, and two
+mutants survive in the ingress and egress (``u_ingress.returned_valid`` stuck
+at 1, ``u_egress.line_returned[7]`` stuck at 1).
 
 Checks that passed in run 1 and were not affected by the move of the false
 path: lock, design, placement, size (19,558 of the 52,000 cells planned),
