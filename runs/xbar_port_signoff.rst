@@ -97,18 +97,12 @@ and all 24 runs passed (workload 99.32% on every start state).
 
 The record error needs a run with ``--record``, which run 2 is.
 
-Run 2: whole run with the record
---------------------------------
+Run 2: stopped
+--------------
 
 Run 2 (``--record``) on the same layout, with the cut moved out of the
-constraints, ended in SIGNOFF PASS by its ``report.json``: every check passed
-or had nothing to judge (frozen, macros, antenna, rebuilt, levels, goals,
-faults, and record, whose row this run wrote into ``runs/signoff.csv``). The
-console log stops after the slack check, though the report holds every check.
-The figures are those in the table above. Still not judged: DRC covered 36 of
-the die's 72 windows, LVS traced metal without extracting devices, and two
-mutants survive in the ingress and egress (``u_ingress.returned_valid`` stuck
-at 1, ``u_egress.line_returned[7]`` stuck at 1).
+constraints, was stopped after eight minutes, because the RTL's assertions
+changed while it read its sources. It was started again as run 3.
 
 Checks that passed in run 1 and were not affected by the move of the false
 path: lock, design, placement, size (19,558 of the 52,000 cells planned),
@@ -131,6 +125,8 @@ layout::
     figures: bench_throughput_pct=99.32 synth_cells=19561 cell_area_um2=3734.9
     power_mw=11.061 setup_slack_ns=0.031573 hold_slack_ns=0.017731
 
-Its figures are in runs/signoff.csv. The partition still misses the
+Its figures are in runs/signoff.csv. Still not judged: DRC covered 36 of the
+die's 72 windows, LVS traced metal without extracting devices, and three
+mutants of the top's draw survive (listed in runs/function_first.rst). The partition still misses the
 specification's utilization of 58% (63.9%), which the sign-off command does
 not judge; it is listed with the project's own items in signoff/pending.
