@@ -126,7 +126,8 @@ layout::
     power_mw=11.061 setup_slack_ns=0.031573 hold_slack_ns=0.017731
 
 Its figures are in runs/signoff.csv. Still not judged: DRC covered 36 of the
-die's 72 windows, LVS traced metal without extracting devices, and three
-mutants of the top's draw survive (listed in runs/function_first.rst). The partition still misses the
+die's 72 windows, LVS traced metal without extracting devices, and two
+mutants of the partition's draw survive (``u_ingress.returned_valid`` and
+``u_egress.line_returned[7]``, each stuck at 1), within the bars. The partition still misses the
 specification's utilization of 58% (63.9%), which the sign-off command does
 not judge; it is listed with the project's own items in signoff/pending.
