@@ -34,7 +34,7 @@ puts [format "SRAM clock drivers' target: %.1f ps, 50 ps and a driver ahead of t
 # Only buffers of the register tree ahead of the clock gates are candidates.
 set taps {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_*_core_clk_registers [$inst getName]] || [$inst getName] eq "core_clk_registers" } {
+  if { [string match clkbuf_*_core_clk_registers_out [$inst getName]] || [$inst getName] eq "core_clk_registers" } {
     set output [$inst findITerm Y]
     lassign [$output getAvgXY] found x y
     lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
@@ -71,7 +71,7 @@ foreach name [lsort [array names sram_pins]] {
     utl::error FLW 3 "no register tree buffer within 80 um of $name"
   }
   set driver [odb::dbInst_create $block $driver_master core_clk_$name]
-  set net [odb::dbNet_create $block core_clk_$name]
+  set net [odb::dbNet_create $block core_clk_${name}_out]
   $net setSigType CLOCK
   [$driver findITerm A] connect [$best getNet]
   [$driver findITerm Y] connect $net

@@ -15,7 +15,7 @@ set pin_master [$db findMaster BUFx24_ASAP7_75t_L]
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
