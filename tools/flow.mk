@@ -226,3 +226,7 @@ ci-early: early-ci-xbar_port
 
 early-synth-xbar_top: synth-xbar_top
 	$(PIN) signoff run signoff/xbar_top.toml --early $(TOP_DIR)/synth/xbar_top.v -j $(THREADS) --out $(TOP_DIR)/signoff/early_synth
+
+# Tool-neutral name for the equivalence proof, as the root Makefile calls it
+.PHONY: equivalence-xbar_port
+equivalence-xbar_port: eqcheck-xbar_port
