@@ -41,7 +41,7 @@ ci-model:
 ci-layout:
 	$(MAKE) -j1 ci-xbar_port
 	$(MAKE) -j1 test-check-placed
-	$(MAKE) -j1 eqcheck-xbar_port
+	$(MAKE) -j1 equivalence-xbar_port
 	$(MAKE) -j1 ci-early
 	$(MAKE) -j1 ci-floorplan
 
