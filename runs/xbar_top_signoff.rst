@@ -1,0 +1,58 @@
+Top sign-off, first whole run
+=============================
+
+The first whole run of the top (``signoff run signoff/xbar_top.toml -j 4
+--out build/signoff/xbar_top``) read the routed top of commit 0e45b6f's
+scripts with the partition's routed views (layout run
+xbar_top_route_pclk_trunk). It had not finished when the session ended:
+gatesim, drc and levels were still running. What it had judged:
+
+============== ======== ===================================================
+check          verdict  cause
+============== ======== ===================================================
+lock, design   pass
+size, lvs      pass
+grid, macros   pass
+routing        pass
+clocks, sdc    pass
+constrained    pass
+exceptions     pass
+coverage       pass
+corners        pass
+rtl, equiv     error    the final netlist could not be read
+structure      error    the same
+crossings      error    the same
+power, ir      error    the same
+parasitics     fail     4,154 of 69,770 loaded nets without parasitics
+placement      fail     5 repair buffers outside their regions
+electrical     fail     2,130 ports with no buffer
+slack          fail     shift-mode hold only (functional mode met)
+============== ======== ===================================================
+
+The netlist reader stopped on::
+
+    ERROR: Cannot add cell `\bus0_tap0' because a signal with the same name
+    was already created
+
+The bus taps (``flow/xbar_top/bus.tcl``) and the clock tree's own buffers
+(``pre_cts.tcl``, ``post_cts.tcl``) gave each new output net its buffer's
+name. A Verilog netlist keeps instances and nets in one name space, so the
+sign-off netlist could not be read, and the same 4,154 nets lost their
+parasitics. The scripts now name the nets apart (``_out``). The layout was
+not rebuilt in this session. A copy of the routed DEF with the 4,155 nets
+renamed, which is what the mended scripts give, passed rtl, equiv,
+crossings and power (``--only``, build/eco/signoff); structure failed there
+only on the top's unstitched scan ports and the APB inputs that the design
+does not read, which are now listed under [[allow]] with their reason.
+
+Slack in shift mode::
+
+    fail output_hold/shift/SS: -0.19375 ns, u_port4/tx3_data[0] to p4_tx3_data[0];
+         1072 of 1106 endpoints miss
+    fail hold/shift/SS: -0.099738 ns, u_apb.write_data[1] to u_registers.access_data[1];
+         20 of 11366 endpoints miss
+
+test_clk reaches the partitions' test_clk pins with no balanced taps, so
+their tx registers run about 190 ps ahead of the top's, and pclk's tree in
+shift is about 100 ps shorter than core_clk's. Both need test_clk taps built
+like core_clk's. Every item stands in signoff/pending.
