@@ -28,6 +28,8 @@ def parse_arguments():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--utilization", type=float, default=0.58)
+    parser.add_argument("--growth", type=float, default=1.11,
+                        help="placed cell area over the scan netlist's: repair, hold buffers and clock trees")
     parser.add_argument("--aspect", type=float, default=2.0, help="core width over height")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core, um")
     parser.add_argument("--pin-tracks", type=int, default=4, help="least pin spacing, in tracks")
@@ -64,8 +66,12 @@ def placed_area(db, block):
 
 
 def outline(area, arguments):
-    # Taps stand every 25 um in each row and take about 0.5% of it.
-    core_area = area * 1.005 / arguments.utilization
+    # Taps stand every 25 um in each row and take about 0.5% of it. Repair,
+    # hold buffers and the clock trees add to the scan netlist's area: the
+    # partition's sign-off run 3 measured 3,735 um2 placed against 3,391 um2
+    # from this estimate (a factor of 1.10), so the outline is sized from the
+    # grown area.
+    core_area = area * arguments.growth * 1.005 / arguments.utilization
     height = snap(math.sqrt(core_area / arguments.aspect), ROW_HEIGHT)
     width = snap(core_area / height, SITE_WIDTH)
     margin = snap(arguments.margin, ROW_HEIGHT)
@@ -123,7 +129,9 @@ def spread(groups, left, right, pin_tracks):
     available = last - first
     gap_tracks = 4 * pin_tracks
     step = pin_tracks
-    while step * (count - len(groups)) + gap_tracks * (len(groups) - 1) < available * 0.9 and step < 4 * pin_tracks:
+    # Pins spread as wide as the edge allows, up to four times the least spacing
+    while (step + 1) * (count - len(groups)) + gap_tracks * (len(groups) - 1) <= available * 0.9 \
+            and step < 4 * pin_tracks:
         step += 1
     used = step * (count - len(groups)) + gap_tracks * (len(groups) - 1)
     if used > available:
@@ -148,7 +156,8 @@ def main():
     area = placed_area(db, block)
     die, core = outline(area, arguments)
     with open(arguments.makefile, "w") as out:
-        out.write(f"# Outline for {area:.1f} um2 of cells at {arguments.utilization:.0%} utilization\n")
+        out.write(f"# Outline for {area:.1f} um2 of scan netlist cells, grown by {arguments.growth:.2f} "
+                  f"to {area * arguments.growth:.1f} um2, at {arguments.utilization:.0%} utilization\n")
         out.write("export DIE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*die))
         out.write("export CORE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*core))
 
