@@ -3,11 +3,10 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 # While shifting, test_clk drives every register: through the core_clk and
-# pclk muxes here, and through the lane and tx muxes in the partitions.
-# The partitions' views put their tx registers on the tx_clk pin, which the tx
-# mux inside a partition feeds from test_clk while shifting, so the tx clock
-# ports stand in for that mux and take test_clk as well.
-create_clock -name test_clk -period 10000 [get_ports {test_clk p*_tx_clk}]
+# pclk muxes here, and through the lane and tx muxes in the partitions, whose
+# views carry the lane and tx registers' arcs from their test_clk pins. The
+# lane and tx clock ports carry no clock in this mode and are timed as inputs.
+create_clock -name test_clk -period 10000 [get_ports test_clk]
 
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]

@@ -12,6 +12,13 @@ read_db $::env(RESULTS_DIR)/$::env(XBAR_ODB)
 # would otherwise be counted twice in every arc.
 set ::clock_tree_built $::env(XBAR_CLOCK_TREE)
 read_sdc $::env(XBAR_VIEW_SDC)
+# While shifting, the lane and tx registers take test_clk through their clock
+# muxes. The view carries those arcs from the test_clk pin as well, so that
+# the top times the tx lane outputs and rx lane inputs in shift mode from the
+# test_clk that it delivers, as the layout does. In func the top holds
+# test_clk low, which leaves these arcs unused there.
+unset_case_analysis [get_ports {test_mode test_clk}]
+create_clock -name test_clk -period 10000 [get_ports test_clk]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
