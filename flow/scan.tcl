@@ -132,6 +132,31 @@ proc scan::by_place {flops} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Serpentine order by rows that starts at the west end of the lowest row or,
+# with back set, runs from the highest row down and ends at the west end of
+# the lowest one
+proc scan::by_place_west {flops {back 0}} {
+    set keyed {}
+    set lowest ""
+    foreach inst $flops {
+        set row [expr {[lindex [$inst getLocation] 1] / 1080}]
+        if {$lowest eq "" || $row < $lowest} {
+            set lowest $row
+        }
+    }
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / 1080}]
+        set eastward [expr {($row - $lowest) % 2 == 0}]
+        if {$back} {
+            set eastward [expr {!$eastward}]
+        }
+        lappend keyed [list $row [expr {$eastward ? $x : -$x}] $inst]
+    }
+    set order [lsort -integer -index 0 {*}[expr {$back ? "-decreasing" : ""}] [lsort -integer -index 1 $keyed]]
+    return [lmap item $order { lindex $item 2 }]
+}
+
 # A synchronizer's stages follow each other, so that the first stage feeds
 # only the second, also through SI.
 proc scan::with_stages_together {flops} {
@@ -169,11 +194,13 @@ proc scan::cut {flops count} {
     return $count
 }
 
-# Chains from the placed flops, one for each scan_in and scan_out bit.
-# Domains are kept whole and joined by a lockup flop on the falling edge of
-# the launching clock, which gives the next domain half a shift cycle of hold.
-# Every chain starts and ends in the home domain.
-proc scan::stitch {chains home_domain lockup_master} {
+# Chains from the placed flops, one for each scan_in and scan_out bit from
+# bit first on. Domains are kept whole and joined by a lockup flop on the
+# falling edge of the launching clock, which gives the next domain half a
+# shift cycle of hold. Every chain starts and ends in the home domain, named
+# by its root net. With fold set, the home domain's second half runs back
+# through its rows, so that a chain ends beside the place where it starts.
+proc scan::stitch {chains home_domain lockup_master {first 0} {fold 0}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set lockup_flop [$db findMaster $lockup_master]
@@ -215,25 +242,34 @@ proc scan::stitch {chains home_domain lockup_master} {
         set own [lrange $rest 0 $share-1]
         set head [scan::cut $own [expr {$share / 2}]]
         set others [lindex $members $chain]
-        lset members $chain [concat [list [lrange $own 0 $head-1]] $others [list [lrange $own $head end]]]
+        set lead [lrange $own 0 $head-1]
+        set tail [lrange $own $head end]
+        if {$fold} {
+            set lead [scan::with_stages_together [scan::by_place_west $lead]]
+            set tail [scan::with_stages_together [scan::by_place_west $tail 1]]
+        }
+        lset members $chain [concat [list $lead] $others [list $tail]]
         set rest [lrange $rest $share end]
     }
 
     # Links
     set lockups 0
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set from [scan::net_of $block "scan_in\[$chain\]"]
+        set bit [expr {$first + $chain}]
+        set from [scan::net_of $block "scan_in\[$bit\]"]
         set length 0
         set previous ""
         foreach flops [lindex $members $chain] {
-            if {$previous ne "" && [llength $flops]} {
-                set lockup [odb::dbInst_create $block $lockup_flop "scan_lockup_${chain}_$lockups"]
+            set next_root [expr {[llength $flops] ? [scan::clock_root [[[lindex $flops 0] findITerm CLK] getNet]] : ""}]
+            if {$previous ne "" && [llength $flops]
+                    && [scan::clock_root [[$previous findITerm CLK] getNet]] ne $next_root} {
+                set lockup [odb::dbInst_create $block $lockup_flop "scan_lockup_${bit}_$lockups"]
                 lassign [$previous getLocation] x y
                 $lockup setLocation $x $y
                 $lockup setPlacementStatus PLACED
                 [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
                 [$lockup findITerm D] connect $from
-                set from [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+                set from [odb::dbNet_create $block "scan_lockup_${bit}_${lockups}_q"]
                 [$lockup findITerm QN] connect $from
                 incr lockups
             }
@@ -249,15 +285,15 @@ proc scan::stitch {chains home_domain lockup_master} {
                 incr length
             }
         }
-        set port [$block findBTerm "scan_out\[$chain\]"]
+        set port [$block findBTerm "scan_out\[$bit\]"]
         set old [$port getNet]
         $port disconnect
         if {[llength [$from getBTerms]]} {
-            error "scan: chain $chain would end on another port"
+            error "scan: chain $bit would end on another port"
         }
         $port connect $from
         scan::drop_if_unread $old
-        utl::info FLW 902 "Scan: chain $chain has $length flops, ending at [$previous getName]."
+        utl::info FLW 902 "Scan: chain $bit has $length flops, ending at [$previous getName]."
     }
     global_connect
     utl::info FLW 903 "Scan: $lockups lockup flops between clock domains."

@@ -186,10 +186,18 @@ def check_top(design, sizes, settings, partition_lef, report):
         if match and f"u_port{int(match.group(2)) // 2}" in partitions:
             scan_partition[pin] = f"u_port{int(match.group(2)) // 2}"
 
+    # scan ports of the top's own chains: on the west edge beside the band
+    scan_own = [pin for pin in design.pins if re.match(r"scan_(in|out)\[(\d+)\]$", pin) and pin not in scan_partition]
+    sram_boxes = [box(place, sizes) for place in design.components.values() if place[0] == SRAM]
+    band = (min(b[1] for b in sram_boxes), max(b[3] for b in sram_boxes)) if sram_boxes else (0.0, 0.0)
+
     lane_wrong, corner_wrong, scan_wrong = [], [], []
     for pin, (layer, x, y) in design.pins.items():
         match = re.match(r"p(\d+)_", pin)
-        if pin in scan_partition:
+        if pin in scan_own:
+            if abs(x - die_x0) > 0.5 or not band[0] <= y <= band[1]:
+                scan_wrong.append(pin)
+        elif pin in scan_partition:
             part = partitions[scan_partition[pin]]
             port = int(re.search(r"(\d+)$", scan_partition[pin]).group(1))
             edge_y = die_y1 if port < 4 else die_y0
@@ -211,7 +219,8 @@ def check_top(design, sizes, settings, partition_lef, report):
     report.check("lane pins", not lane_wrong,
                  "on the outer edge over their partition" + (f"; {len(lane_wrong)} not, such as {lane_wrong[0]}" if lane_wrong else ""))
     report.check("scan pins", not scan_wrong,
-                 f"{len(scan_partition)} scan pins of partition chains on the outer edge in the channel west of their partition"
+                 f"{len(scan_partition)} scan pins of partition chains on the outer edge in the channel west of their partition,"
+                 f" {len(scan_own)} of the top's own chains on the west edge beside the band"
                  + (f"; {len(scan_wrong)} not, such as {scan_wrong[0]}" if scan_wrong else ""))
     report.check("corner pins", not corner_wrong,
                  "clock, APB and test pins on the west edge, south half" + (f"; {len(corner_wrong)} not, such as {corner_wrong[0]}" if corner_wrong else ""))
@@ -264,25 +273,56 @@ def check_chains(design, require, report):
     for net, terms in sinks.items():
         for component, pin in terms:
             driven_by.setdefault((component, pin), net)
+    def passes(component, pin):
+        """The output that a buffer, an inverter or a lockup latch passes its input to."""
+        master = design.components.get(component, ("",))[0]
+        if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            return "Y"
+        if pin == "D" and master.startswith("DFFL"):
+            return "QN"
+        return None
+
+    def next_stop(net):
+        """The next scan input (a flop's SI or a partition's scan_in) or scan_out port behind
+        net, through buffers, inverters and lockup latches; functional branches end at gates."""
+        frontier, seen = [net], {net}
+        while frontier:
+            following = []
+            for current in frontier:
+                terms = sinks.get(current, [])
+                for component, pin in terms:
+                    if component == "PIN" and pin.startswith("scan_out"):
+                        return ("PIN", pin)
+                    if pin == "SI" or (component in design.components and design.components[component][0] == PARTITION
+                                       and pin.startswith("scan_in")):
+                        return (component, pin)
+                for component, pin in terms:
+                    out_pin = passes(component, pin)
+                    out_net = driven_by.get((component, out_pin)) if out_pin else None
+                    if out_net and out_net not in seen:
+                        seen.add(out_net)
+                        following.append(out_net)
+            frontier = following
+        return None
+
     chains, broken = 0, []
     for port in sorted(p for p in design.pins if p.startswith("scan_in")):
         net = next((n for n, t in sinks.items() if ("PIN", port) in t), None)
-        length, seen = 0, set()
-        while net and net not in seen:
-            seen.add(net)
-            terms = sinks.get(net, [])
-            if any(c == "PIN" and p.startswith("scan_out") for c, p in terms):
+        length, visited, complete = 0, set(), False
+        while net and net not in visited:
+            visited.add(net)
+            stop = next_stop(net)
+            if stop is None:
                 break
-            step = next(((c, p) for c, p in terms if p == "SI" or (c in design.components and design.components[c][0] == PARTITION and p.startswith("scan_in"))), None)
-            if step is None:
-                net = None
+            component, pin = stop
+            if component == "PIN":
+                complete = True
                 break
-            component, pin = step
             length += 1
             out_pin = pin.replace("scan_in", "scan_out") if pin.startswith("scan_in") else "QN"
             net = driven_by.get((component, out_pin))
-        chains += bool(net)
-        if not net:
+        chains += complete
+        if not complete:
             broken.append(port)
     report.check("scan chains", not broken, f"{chains} chains traced from scan_in to scan_out"
                  + (f"; broken at {', '.join(broken)}" if broken else ""))

@@ -126,3 +126,12 @@ set_false_path -hold -from $access -to [get_clocks core_clk] -comment "APB acces
 set read_data [get_cells u_registers.read_data*]
 set_max_delay 700 -ignore_clock_latency -from $read_data -to [get_clocks pclk] -comment "read data held across the handshake"
 set_false_path -hold -from $read_data -to [get_clocks pclk] -comment "read data held across the handshake"
+
+# Scan lockup flops
+# The top's chains pass between core_clk and pclk through lockup flops, which
+# exist once the chains are stitched. With scan_en low no flop takes its SI
+# input, so the bound only keeps these paths from being timed as synchronous.
+foreach lockup [get_cells -quiet scan_lockup_*] {
+    set_max_delay 700 -ignore_clock_latency -from $lockup -comment "lockup flop output, unused while scan_en is low"
+    set_false_path -hold -from $lockup -comment "lockup flop output, unused while scan_en is low"
+}

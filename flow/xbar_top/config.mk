@@ -31,12 +31,18 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export PDN_TCL             = $(TOP_INPUTS)/pdn.tcl
 
+# Scan: flops swapped after the floorplan, chains stitched after global placement
+export XBAR_SCAN_TCL         = $(TOP_INPUTS)/scan.tcl
+export POST_FLOORPLAN_TCL    = $(TOP_INPUTS)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_INPUTS)/post_global_place.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_INPUTS)/layer_rc.tcl
 
 # Placement
-# The lane ports go straight to the partitions under them, so they get no buffers.
-export DONT_BUFFER_PORTS   = 1
+# Every port gets a buffer; the lane ports' buffers stand in the lane strips' rows, between
+# the die edge and the partitions' lane pins.
+export DONT_BUFFER_PORTS   = 0
 export PLACE_DENSITY       = 0.50
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
@@ -47,3 +53,8 @@ export PRE_CTS_TCL            = $(TOP_INPUTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_INPUTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
+export TOP_SHIFT_SDC          = $(TOP_INPUTS)/xbar_top_shift.sdc
+export XBAR_MODES_TCL         = $(TOP_INPUTS)/modes.tcl
+
+# Routing: repair at global route in both modes
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_INPUTS)/modes.tcl

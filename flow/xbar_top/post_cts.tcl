@@ -85,6 +85,10 @@ foreach name [lsort [array names sram_pins]] {
 detailed_placement
 estimate_parasitics -placement
 
+# Repair in both modes
+source $::env(XBAR_MODES_TCL)
+estimate_parasitics -placement
+
 # Hold gets a margin only behind the tree. Under ideal clocks a margin buffered every
 # short path (11,700 buffers at placement).
 set ::env(HOLD_SLACK_MARGIN) 20

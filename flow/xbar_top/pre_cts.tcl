@@ -55,7 +55,13 @@ set centre_x [ord::dbu_to_microns [$die xCenter]]
 set centre_y [ord::dbu_to_microns [$die yCenter]]
 set band_bottom 1e9
 set band_top 0
+set die_top [ord::dbu_to_microns [$die yMax]]
 foreach row [$block getRows] {
+  # rows of the lane strips along the die edges are not the band's
+  set row_y [ord::dbu_to_microns [[$row getBBox] yMin]]
+  if { $row_y < $::env(XBAR_LANE_STRIP) || $row_y > $die_top - $::env(XBAR_LANE_STRIP) } {
+    continue
+  }
   set band_bottom [expr { min($band_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]]) }]
   set band_top [expr { max($band_top, [ord::dbu_to_microns [[$row getBBox] yMax]]) }]
 }
@@ -124,6 +130,83 @@ foreach half {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
     }
   }
 }
+
+# test_clk taps
+# While shifting, the partitions' lane and tx registers take test_clk from their test_clk
+# pins, and the top's registers take it through the core_clk mux and trunk. test_clk
+# therefore reaches the partitions' test_clk pins behind a trunk and taps built like
+# core_clk's, a row below them, so that both arrive alike. In func test_clk is held low.
+# Repair may have buffered the port's net on the way to the partitions; those buffers
+# go once the pins hang on the taps.
+set test_clk [[$block findBTerm test_clk] getNet]
+set test_pins {}
+set old_test_nets {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "xbar_port" } {
+    set iterm [$inst findITerm test_clk]
+    lappend test_pins $iterm
+    if { [$iterm getNet] ni $old_test_nets } {
+      lappend old_test_nets [$iterm getNet]
+    }
+  }
+}
+if { [llength $test_pins] != 8 } {
+  utl::error FLW 4 "expected eight partition test_clk pins, found [llength $test_pins]"
+}
+set feed $test_clk
+set index 0
+foreach point $points {
+  lassign $point x y
+  set feed [clock_buffer test_clk_trunk$index $trunk_master $feed $x [expr { $y - 0.54 }]]
+  incr index
+}
+set test_centre $feed
+array unset test_columns
+foreach iterm $test_pins {
+  lassign [location $iterm] x y
+  lappend test_columns([expr { round($x) }]) $iterm
+}
+set test_column_xs [lsort -real [array names test_columns]]
+if { [llength $test_column_xs] != 4 } {
+  utl::error FLW 5 "expected the partitions' test_clk pins in four columns, found [llength $test_column_xs]"
+}
+foreach half {west east} pair [list [lrange $test_column_xs 0 1] [lrange $test_column_xs 2 3]] {
+  set half_x [expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 }]
+  set half_net [clock_buffer test_clk_$half $tap_master $test_centre $half_x [expr { $centre_y - 0.54 }]]
+  foreach column $pair {
+    lassign [location [lindex $test_columns($column) 0]] pin_x pin_y
+    set column_net [clock_buffer test_clk_column$column $tap_master $half_net $pin_x [expr { $centre_y - 0.54 }]]
+    foreach iterm $test_columns($column) {
+      lassign [location $iterm] x y
+      set name [[$iterm getInst] getName]
+      set edge [expr { $y > $centre_y ? $band_top - 1.54 : $band_bottom + 1.54 }]
+      $iterm disconnect
+      $iterm connect [clock_buffer test_clk_$name $pin_master $column_net $x $edge]
+    }
+  }
+}
+set removed 0
+while { [llength $old_test_nets] > 0 } {
+  set net [lindex $old_test_nets 0]
+  set old_test_nets [lrange $old_test_nets 1 end]
+  if { $net eq $test_clk || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      lappend old_test_nets $input
+      incr removed
+    }
+  }
+  if { [llength [$net getITerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+puts "test_clk: [llength $test_pins] partition pins behind a trunk and taps like core_clk's;\
+  $removed repair buffers on the way removed"
 
 # Register tree
 # The tree builder makes it below one buffer at the centre, and under every clock gate.

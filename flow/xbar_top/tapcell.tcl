@@ -1,9 +1,10 @@
 # Rows, keep-outs and well taps of the top
 
-# No rows between the SRAM rows and the die edges
-# The partitions fill these strips but for the lane pins' wires, the channels and the gap
-# under the core pins. Rows there would be too short for taps, and the rails in the gap
-# could not reach the M5 straps over the SRAMs.
+# No rows between the SRAM rows and the lane strips
+# The partitions fill these strips but for the channels and the gap under the core pins.
+# Rows there would be too short for taps, and the rails in the gap could not reach the M5
+# straps over the SRAMs. The lane strips along the north and south die edges keep their
+# rows, which hold the lane ports' buffers under the partitions' lane pins.
 set block [ord::get_db_block]
 set die_height [[$block getDieArea] dy]
 set north [[$block getDieArea] yMax]
@@ -19,7 +20,9 @@ foreach inst [$block getInsts] {
     set south [expr { max($south, [$box yMin]) }]
   }
 }
-set strips [list [list [[$block getDieArea] yMin] $south] [list $north [[$block getDieArea] yMax]]]
+set lane_strip [ord::microns_to_dbu $::env(XBAR_LANE_STRIP)]
+set strips [list [list [expr { [[$block getDieArea] yMin] + $lane_strip }] $south] \
+  [list $north [expr { [[$block getDieArea] yMax] - $lane_strip }]]]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -32,7 +35,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts "Removed $removed rows outside the SRAM rows"
+puts "Removed $removed rows between the SRAM rows and the lane strips"
 
 # Keep-outs and taps
 # The rows between the two SRAMs of a buffer are under 14 um long; a lower minimum

@@ -1,0 +1,21 @@
+# Both modes, each at both corners, so that repairs after the clock tree see
+# shift paths too: the top's own scan chains, and test_clk into the partitions.
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+
+# Scenes come first, as the constraints measure the tree's arrival in them.
+# The first mode named takes the place of the flow's own, with its corners.
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode func $::env(TOP_SDC)
+read_sdc -mode shift $::env(TOP_SHIFT_SDC)
+
+# Functional clock ports while shifting
+# The layout tool's timer checks the clock muxes as clock gates through the
+# consensus term that keeps them free of glitches, from pins that carry no
+# clock in shift, and hold repair cannot meet that check. Sign-off's timer
+# finds no such path, so the cut stands here and not in the constraints.
+set_false_path -from [get_ports {core_clk pclk}]
+set_mode func
