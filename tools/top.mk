@@ -76,6 +76,11 @@ inputs-xbar_top: $(TOP_DIR)/synth/done $(PORT_VIEWS_TARGET)
 	$(call top_refresh,$(PORT_LIB_SLOW),$(TOP_INPUTS)/xbar_port_slow.lib,1_synth)
 	$(call top_refresh,$(PORT_LIB_FAST),$(TOP_INPUTS)/xbar_port_fast.lib,1_synth)
 	$(call top_refresh,$(TOP_FLOW)/config.mk,$(TOP_INPUTS)/config.mk,2_1_floorplan)
+	$(call top_refresh,flow/scan.tcl,$(TOP_INPUTS)/scan.tcl,2_1_floorplan)
+	$(call top_refresh,$(TOP_FLOW)/post_floorplan.tcl,$(TOP_INPUTS)/post_floorplan.tcl,2_1_floorplan)
+	$(call top_refresh,$(TOP_FLOW)/post_global_place.tcl,$(TOP_INPUTS)/post_global_place.tcl,3_3_place_gp)
+	$(call top_refresh,$(TOP_FLOW)/modes.tcl,$(TOP_INPUTS)/modes.tcl,4_1_cts)
+	$(call top_refresh,constraints/xbar_top/shift.sdc,$(TOP_INPUTS)/xbar_top_shift.sdc,4_1_cts)
 	python3 $(TOP_FLOW)/floorplan.py --netlist $(TOP_INPUTS)/xbar_top.v --partition-lef $(TOP_INPUTS)/xbar_port.lef \
 	  --sram-lef $(SRAM_LEF) --out $(TOP_BUILD)/floorplan --sources $(TOP_BUILD)/floorplan/power_sources.toml \
 	  > $(TOP_BUILD)/floorplan.txt || { cat $(TOP_BUILD)/floorplan.txt; exit 1; }
@@ -108,10 +113,22 @@ $(TOP_BUILD)/floorplan.def: $(TOP_RESULTS)/2_floorplan.odb
 
 place-xbar_top: inputs-xbar_top
 	$(TOP_ORFS) place place_repair_timing
-	$(MAKE) --no-print-directory $(TOP_BUILD)/placed.def $(TOP_BUILD)/reports/placed_slow.txt $(TOP_BUILD)/reports/placed_fast.txt
+	$(MAKE) --no-print-directory $(TOP_BUILD)/placed.def $(TOP_BUILD)/place/xbar_top.v \
+	  $(TOP_BUILD)/reports/placed_slow.txt $(TOP_BUILD)/reports/placed_fast.txt
 
 $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(call top_def,$<,$@)
+
+# The stitched netlist, for the chain traces and flushes of tools/scan.mk
+$(TOP_BUILD)/place/xbar_top.v: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	@mkdir -p $(dir $@)
+	printf '%s\n' 'read_db $<' 'set taps {}' \
+	  'foreach lib [[ord::get_db] getLibs] { foreach master [$$lib getMasters] {' \
+	  '  if { [string match TAPCELL* [$$master getName]] } { lappend taps [$$master getName] } } }' \
+	  'write_verilog -remove_cells $$taps $@.part' > $(TOP_BUILD)/write_verilog.tcl
+	$(PIN) $(LAYPNR) -exit $(TOP_BUILD)/write_verilog.tcl > $(TOP_BUILD)/write_verilog.log
+	mv $@.part $@
+
 $(TOP_BUILD)/reports/placed_%.txt: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(call top_report,$<,placed,$*)
 
