@@ -21,12 +21,13 @@ all: place-xbar_port place-xbar_top
 -include tools/reports.mk
 -include model/model.mk
 
-# Sign-off checks that need only the sources. The top's mutant draw covers the
-# partition's modules too, since the bench tests the partition where it stands.
+# Sign-off checks that need only the sources, line and branch coverage among
+# them. The top's mutant draw and coverage take in the partition's modules
+# too, since the bench tests the partition where it stands.
 ci-function: ci-function-top ci-function-port
 
 ci-function-top:
-	signoff run signoff/xbar_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/xbar_top.function
+	signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/xbar_top.function
 
 ci-function-port:
 	signoff run signoff/xbar_port.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/xbar_port.function
