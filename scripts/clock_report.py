@@ -50,6 +50,8 @@ def read_table(path):
         row = dict(zip(columns, fields))
         if row["kind"] not in ("register", "sram", "partition"):
             raise InputError(f"{path}:{number}: unknown kind {row['kind']}")
+        if row["pin"] == "-":
+            raise InputError(f"{path}:{number}: {row['clock']} reaches no register, SRAM or partition")
         if row["arrival_ps"] == "-":
             raise InputError(f"{path}:{number}: no clock arrival at {row['pin']}")
         try:

@@ -5,10 +5,37 @@ set out [open $::env(REPORT_OUT) w]
 report_header $out
 puts $out "clock\tsource\tkind\tpin\tarrival_ps\tlevels"
 
+# Clock pins of the partitions
+# Each is listed under the clock that reaches it. all_registers can't be used
+# for them: it gives every clock pin of a partition for each of its clocks, and
+# none for the lane clocks, which time only inputs in the partition's view.
+set partition_pins {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == xbar_port" *] -filter "direction == input"] {
+    if {[get_property [$pin liberty_port] is_clock]} {
+        lappend partition_pins $pin
+    }
+}
+
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set source [join [lmap pin [get_property $clock sources] {get_full_name $pin}] ,]
+    set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "xbar_port"} {
+            lappend pins $pin
+        }
+    }
+    foreach pin $partition_pins {
+        if {$name in [lmap other [get_property $pin clocks] {get_name $other}]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        puts $out "$name\t$source\tregister\t-\t-\t-"
+        continue
+    }
+
+    foreach pin $pins {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
         set kind register
@@ -37,6 +64,14 @@ foreach clock [all_clocks] {
             }
         }
         puts $out "$name\t$source\t$kind\t[get_full_name $pin]\t$arrival\t$levels"
+    }
+}
+
+# Partition clock pins that no clock reaches, unless held constant (test_clk
+# outside shift)
+foreach pin $partition_pins {
+    if {![llength [get_property $pin clocks]] && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+        puts $out "-\t-\tpartition\t[get_full_name $pin]\t-\t-"
     }
 }
 close $out

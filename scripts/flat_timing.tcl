@@ -1,7 +1,8 @@
-# Flat setup and hold of the slice at one corner: the top's netlist with every
-# copy of the partition's netlist and parasitics inside it
+# Flat setup and hold of the slice at one corner in one mode: the top's netlist
+# with every copy of the partition's netlist and parasitics inside it
 
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 set copies {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}
 
@@ -24,7 +25,10 @@ foreach copy $copies {
     read_spef -path $copy $::env(FLAT_PORT_SPEF)
 }
 
-# The top's constraints, then the partition's exceptions for each copy
+# The top's constraints, then the partition's exceptions for each copy. With
+# the clock tree in place the port budgets are set against the registers' mean
+# clock arrival, which the constraints only measure when told the tree exists.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 read_sdc $::env(FLAT_TOP_SDC)
 
 # The partition's file is read once, with every object query widened to all
@@ -94,6 +98,15 @@ namespace eval partition_sdc {
 }
 namespace eval partition_sdc [list ::source $::env(FLAT_PORT_SDC)]
 
+# Functional clock ports while shifting
+# This timer checks the clock muxes as clock gates from pins that carry no
+# clock in shift, which hold cannot meet and sign-off's timer doesn't find.
+# The layout flow cuts the same ports in its shift mode, outside the
+# constraints, and so does this report.
+if {$mode eq "shift"} {
+    set_false_path -from [get_ports {core_clk pclk p*_rx*_clk p*_tx_clk}]
+}
+
 set clocks ideal
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
@@ -108,9 +121,10 @@ set hold_tns [sta::total_negative_slack -min]
 set instances [llength [get_cells -hierarchical *]]
 
 set report [open $out w]
-puts $report "Flat timing of xbar_top at the $corner corner: the top's netlist with the partition's netlist in each of [llength $copies] copies"
+puts $report "Flat timing of xbar_top in $mode mode at the $corner corner: the top's netlist with the partition's netlist in each of [llength $copies] copies"
 puts $report "top: $::env(FLAT_TOP_NETLIST), parasitics $::env(FLAT_TOP_SPEF)"
 puts $report "partition: $::env(FLAT_PORT_NETLIST), parasitics $::env(FLAT_PORT_SPEF), read under each copy"
+puts $report "constraints: $::env(FLAT_TOP_SDC), with the exceptions of $::env(FLAT_PORT_SDC)"
 puts $report "parasitics: $::env(FLAT_PARASITICS)"
 puts $report "clocks: $clocks"
 if {$::env(FLAT_PARASITICS) ne "extracted"} {
@@ -126,7 +140,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 
 set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
 set qualifier [expr {$::env(FLAT_PARASITICS) eq "extracted" ? "" : " (estimate: placed netlists, estimated parasitics, $clocks clocks)"}]
-set summary [format "%s flat timing %s: setup %.1f ps, hold %.1f ps%s" $verdict $corner $setup $hold $qualifier]
+set summary [format "%s flat timing %s %s: setup %.1f ps, hold %.1f ps%s" $verdict $mode $corner $setup $hold $qualifier]
 set report [open $out a]
 puts $report ""
 puts $report $summary

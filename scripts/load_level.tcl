@@ -4,6 +4,9 @@ foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 read_db $::env(REPORT_DB)
+
+# Port budgets follow the mean clock arrival only once the tree is built
+set ::clock_tree_built [expr {$::env(REPORT_CLOCKS) eq "propagated"}]
 read_sdc $::env(REPORT_SDC)
 
 # Extracted parasitics where the level has them, else estimates from placement
