@@ -4,7 +4,8 @@
 The netlist may be hierarchical (the top with the partition's netlist beside
 it). Each chain's scan flops, lockup flops and inversions are counted, so the
 flush testbench knows what each scan_out must show. Where the stitching log
-is given, the flop counts that it printed must agree with the trace.
+is given, the flop counts and the lockup total that it printed must agree
+with the trace.
 """
 
 import argparse
@@ -15,7 +16,9 @@ SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP_FLOP = re.compile(r"^DFFLQN")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
-BUFFER_DEPTH = 8
+# The routed top has nine hold and rebuffer cells in a row ahead of a
+# partition's first flop.
+BUFFER_DEPTH = 32
 
 
 def fail(message):
@@ -278,7 +281,10 @@ def stitched_counts(path):
         counts[int(chain)] = int(length)
     if not counts:
         fail(f"no chain lengths in {path}")
-    return counts
+    lockups = re.findall(r"Scan: (\d+) lockup flops", text)
+    if len(lockups) != 1:
+        fail(f"{len(lockups)} lockup totals in {path}")
+    return counts, int(lockups[0])
 
 
 def main():
@@ -307,12 +313,19 @@ def main():
     mismatches = []
     for item in arguments.stitch_log:
         offset, _, path = item.rpartition("=")
-        for chain, length in stitched_counts(path).items():
+        counts, lockups = stitched_counts(path)
+        traced_lockups = 0
+        for chain, length in counts.items():
             chain += int(offset or 0)
             if chain >= len(results):
                 mismatches.append(f"chain {chain} of {path} is not in the netlist")
-            elif results[chain][2] != length:
+                continue
+            traced_lockups += results[chain][3]
+            if results[chain][2] != length:
                 mismatches.append(f"chain {chain}: {results[chain][2]} flops traced, {length} stitched ({path})")
+        if traced_lockups != lockups:
+            chains = ", ".join(str(chain + int(offset or 0)) for chain in sorted(counts))
+            mismatches.append(f"chains {chains}: {traced_lockups} lockup flops traced, {lockups} stitched ({path})")
 
     with open(arguments.expect, "w") as expect:
         expect.write("# chain flops lockups inverting\n")
