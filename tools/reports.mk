@@ -2,11 +2,12 @@
 #
 #   report-gray-buses        delay and skew of every Gray pointer bus, partition and top
 #   report-clocks            clock insertion delay and skew at both corners, partition and top
-#   report-flat-timing       flat setup and hold of the slice at both corners
+#   report-flat-timing       flat setup and hold of the slice at both corners, in both modes
 #   report-targets           utilization, channel widths, SLVT share and IR drop of both levels
 #   test-reports             each of the four seen to fail on a bad input
 #
-# Each reads the newest database of each level (routed, clock tree, placed),
+# Each reads the newest database of each level (final, routed, clock tree,
+# placed), with the flow's extracted SPEF once the level has its final results,
 # and writes its report and a one-line summary into $(REPORT_DIR).
 
 BUILD ?= build
@@ -36,22 +37,26 @@ REPORT_PORT_DB ?= $(call report_newest,$(REPORT_PORT_RESULTS))
 REPORT_TOP_DB ?= $(call report_newest,$(REPORT_TOP_RESULTS))
 REPORT_PORT_SDC ?= constraints/xbar_port/func.sdc
 REPORT_TOP_SDC ?= constraints/xbar_top/func.sdc
-REPORT_TOP_PORT_LIB ?= $(BUILD)/xbar_top/inputs/xbar_port.lib
+REPORT_TOP_PORT_LIB_slow ?= $(BUILD)/xbar_top/inputs/xbar_port_slow.lib
+REPORT_TOP_PORT_LIB_fast ?= $(BUILD)/xbar_top/inputs/xbar_port_fast.lib
 REPORT_TOP_PORT_LEF ?= $(BUILD)/xbar_top/inputs/xbar_port.lef
 REPORT_PORT_DEF ?= $(firstword $(wildcard $(BUILD)/xbar_port/final/xbar_port.def $(BUILD)/xbar_port/place/xbar_port.def))
 REPORT_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/xbar_top/final/xbar_top.def $(BUILD)/xbar_top/placed.def))
 
-# Clocks are propagated from the clock tree on; parasitics are extracted only
-# where a level's SPEF is given (REPORT_PORT_SPEF, REPORT_TOP_SPEF).
+# Clocks are propagated from the clock tree on. A level whose newest database
+# is the final one is read with the flow's SPEF from the same run, and any other
+# with parasitics estimated from placement. An empty REPORT_PORT_SPEF or
+# REPORT_TOP_SPEF asks for the estimates.
 report_clocks = $(if $(filter 3_%,$(notdir $(1))),ideal,propagated)
-REPORT_PORT_SPEF ?=
-REPORT_TOP_SPEF ?=
+report_spef = $(if $(filter 6_final.odb,$(notdir $(1))),$(dir $(1))6_final.spef)
+REPORT_PORT_SPEF ?= $(call report_spef,$(REPORT_PORT_DB))
+REPORT_TOP_SPEF ?= $(call report_spef,$(REPORT_TOP_DB))
 
 report_need = test -s "$(1)" || { echo "FAIL $(2): no $(3) at '$(1)'" | tee $(REPORT_DIR)/$(4); exit 1; }
 
 # $(call report_tcl,SCRIPT,LEVEL,CORNER,CLOCKS,OUT[,EXTRA ENVIRONMENT]) runs one reporter on one level
 report_tcl = mkdir -p $(REPORT_WORK) && \
-	REPORT_LIBS="$(REPORT_LIBS_$(3)) $(if $(filter top,$(2)),$(REPORT_SRAM_LIB) $(REPORT_TOP_PORT_LIB))" \
+	REPORT_LIBS="$(REPORT_LIBS_$(3)) $(if $(filter top,$(2)),$(REPORT_SRAM_LIB) $(REPORT_TOP_PORT_LIB_$(3)))" \
 	REPORT_DB=$(if $(filter top,$(2)),$(REPORT_TOP_DB),$(REPORT_PORT_DB)) \
 	REPORT_SDC=$(if $(filter top,$(2)),$(REPORT_TOP_SDC),$(REPORT_PORT_SDC)) \
 	REPORT_SPEF=$(if $(filter top,$(2)),$(REPORT_TOP_SPEF),$(REPORT_PORT_SPEF)) \
@@ -96,33 +101,44 @@ report-clocks:
 		--partition-table fast=$(REPORT_WORK)/clocks_xbar_port_fast.tsv --report $(REPORT_DIR)/clocks_xbar_top.txt ) || status=1; \
 	exit $$status
 
-# Flat timing. Until both levels are routed, each level's netlist and
-# estimated parasitics are written from its placed database.
+# Flat timing. Once both levels have their SPEF, the final netlists go with
+# it. Until then each level's netlist and estimated parasitics are written from
+# its newest database.
 REPORT_FLAT := $(REPORT_WORK)/flat
 REPORT_FLAT_ROUTED = $(and $(REPORT_PORT_SPEF),$(REPORT_TOP_SPEF))
-REPORT_FLAT_PORT_NETLIST ?= $(if $(REPORT_FLAT_ROUTED),$(BUILD)/xbar_port/final/xbar_port.v,$(REPORT_FLAT)/xbar_port.v)
-REPORT_FLAT_TOP_NETLIST ?= $(if $(REPORT_FLAT_ROUTED),$(BUILD)/xbar_top/final/xbar_top.v,$(REPORT_FLAT)/xbar_top.v)
+REPORT_FLAT_PORT_NETLIST ?= $(if $(REPORT_FLAT_ROUTED),$(REPORT_PORT_RESULTS)/6_final.v,$(REPORT_FLAT)/xbar_port.v)
+REPORT_FLAT_TOP_NETLIST ?= $(if $(REPORT_FLAT_ROUTED),$(REPORT_TOP_RESULTS)/6_final.v,$(REPORT_FLAT)/xbar_top.v)
 REPORT_FLAT_PORT_SPEF = $(or $(REPORT_PORT_SPEF),$(REPORT_FLAT)/xbar_port.spef)
 REPORT_FLAT_TOP_SPEF = $(or $(REPORT_TOP_SPEF),$(REPORT_FLAT)/xbar_top.spef)
 REPORT_FLAT_SDC ?= $(REPORT_TOP_SDC)
+REPORT_FLAT_SHIFT_SDC ?= constraints/xbar_top/shift.sdc
+REPORT_FLAT_PORT_SHIFT_SDC ?= constraints/xbar_port/shift.sdc
 
-report_flat = REPORT_CORNER=$(1) FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_LIBS="$(REPORT_LIBS_$(1)) $(REPORT_SRAM_LIB)" \
+# $(call report_flat,CORNER,OUT,TOP SDC[,MODE,PARTITION SDC]) times the slice at one corner in one mode
+report_flat = REPORT_CORNER=$(1) FLAT_CORNER=$(1) FLAT_MODE=$(or $(4),func) FLAT_OUT=$(2) \
+	FLAT_LIBS="$(REPORT_LIBS_$(1)) $(REPORT_SRAM_LIB)" \
 	FLAT_TOP_NETLIST=$(REPORT_FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(REPORT_FLAT_PORT_NETLIST) \
 	FLAT_TOP_SPEF=$(REPORT_FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(REPORT_FLAT_PORT_SPEF) \
-	FLAT_TOP_SDC=$(3) FLAT_PORT_SDC=$(REPORT_PORT_SDC) \
+	FLAT_TOP_SDC=$(3) FLAT_PORT_SDC=$(or $(5),$(REPORT_PORT_SDC)) \
 	FLAT_PARASITICS=$(if $(REPORT_FLAT_ROUTED),extracted,estimated) \
 	FLAT_CLOCKS=$(if $(REPORT_FLAT_ROUTED),propagated,ideal) \
 	$(REPORT_RUN) -log $(2).log scripts/flat_timing.tcl
 
-# $(call report_flat_corner,CORNER) times one corner and prints its summary, or why there is none
-report_flat_corner = { $(call report_flat,$(1),$(REPORT_DIR)/flat_timing_$(1).txt,$(REPORT_FLAT_SDC)) > /dev/null 2>&1; \
-	code=$$?; tail -1 $(REPORT_DIR)/flat_timing_$(1).txt 2>/dev/null | grep '^[A-Z]* flat timing' || \
-	{ echo "FAIL flat timing $(1): no result, see $(REPORT_DIR)/flat_timing_$(1).txt.log"; \
-	  grep -m3 -i error $(REPORT_DIR)/flat_timing_$(1).txt.log; code=1; }; test $$code = 0; }
+# $(call report_flat_corner,CORNER,MODE,TOP SDC,PARTITION SDC) times one corner in one mode and prints its
+# summary, or why there is none
+report_flat_corner = { $(call report_flat,$(1),$(REPORT_DIR)/flat_timing_$(2)_$(1).txt,$(3),$(2),$(4)) > /dev/null 2>&1; \
+	code=$$?; tail -1 $(REPORT_DIR)/flat_timing_$(2)_$(1).txt 2>/dev/null | grep '^[A-Z]* flat timing' || \
+	{ echo "FAIL flat timing $(2) $(1): no result, see $(REPORT_DIR)/flat_timing_$(2)_$(1).txt.log"; \
+	  grep -m3 -i error $(REPORT_DIR)/flat_timing_$(2)_$(1).txt.log; code=1; }; test $$code = 0; }
 
 report-flat-timing: $(if $(REPORT_FLAT_ROUTED),,report-flat-estimates)
 	mkdir -p $(REPORT_DIR)
-	status=0; $(call report_flat_corner,slow) || status=1; $(call report_flat_corner,fast) || status=1; exit $$status
+	status=0; \
+	$(call report_flat_corner,slow,func,$(REPORT_FLAT_SDC),$(REPORT_PORT_SDC)) || status=1; \
+	$(call report_flat_corner,fast,func,$(REPORT_FLAT_SDC),$(REPORT_PORT_SDC)) || status=1; \
+	$(call report_flat_corner,slow,shift,$(REPORT_FLAT_SHIFT_SDC),$(REPORT_FLAT_PORT_SHIFT_SDC)) || status=1; \
+	$(call report_flat_corner,fast,shift,$(REPORT_FLAT_SHIFT_SDC),$(REPORT_FLAT_PORT_SHIFT_SDC)) || status=1; \
+	exit $$status
 
 report-flat-estimates:
 	@$(call report_need,$(REPORT_PORT_DB),flat timing,partition database,flat_timing.txt)
@@ -174,13 +190,20 @@ test-report-clocks:
 	grep -q '^core_clk at slow: skew .* over 100' $(REPORT_BAD)/clocks.txt
 	test $$(grep -c '^core_clk at slow' $(REPORT_BAD)/clocks.txt) -eq 1
 
+# tx_clk reaching nothing, as the raw table gives a clock without sinks
+	awk -F '\t' -v OFS='\t' '$$1 != "tx_clk" { print; next } !done { print $$1, $$2, "register", "-", "-", "-"; done = 1 }' \
+		$(REPORT_WORK)/clocks_xbar_port_slow.tsv > $(REPORT_BAD)/clocks_no_sink.tsv
+	$(call report_expect_fail,$(REPORT_PYTHON) scripts/clock_report.py --table slow=$(REPORT_BAD)/clocks_no_sink.tsv \
+		--table fast=$(REPORT_WORK)/clocks_xbar_port_fast.tsv --report $(REPORT_BAD)/clocks_no_sink.txt,\
+		clocks_no_sink,^FAIL clocks: input unusable .*tx_clk reaches no register)
+
 # core_clk at a third of its period
 test-report-flat-timing:
 	mkdir -p $(REPORT_BAD)
 	$(REPORT_PYTHON) tests/cases/report_flat_short_period.py --sdc $(REPORT_FLAT_SDC) --clock core_clk --period 300 \
 		--out $(REPORT_BAD)/xbar_top_short.sdc
 	$(call report_expect_fail,$(call report_flat,slow,$(REPORT_BAD)/flat_timing.txt,$(REPORT_BAD)/xbar_top_short.sdc),\
-		flat_timing,^FAIL flat timing slow: setup -)
+		flat_timing,^FAIL flat timing func slow: setup -)
 
 # A partition with half of its RVT and LVT cells turned to SLVT
 test-report-targets:

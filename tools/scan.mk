@@ -5,6 +5,7 @@
 #   scan-flush-bad-xbar_port     the flush on netlists with a broken chain, which must fail
 #   scan-chains-xbar_top         every chain of the top's stitched netlist, partitions inside
 #   scan-flush-xbar_top          every top chain flushed (poppy; Verilator with SCAN_TOP_VERILATOR=1)
+#   scan-flush-bad-xbar_top      the top's flush with one of its own chains broken, which must fail
 #   scan-xcheck-rtl              control outputs known after reset, RTL of both levels (poppy)
 #   scan-xcheck-bad              the same with a transmit valid register without reset, which must fail
 #   scan-xcheck-xbar_port        the same on the partition's stitched netlist with the kit's cell models
@@ -25,13 +26,17 @@ SCAN_PORT_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.l
 SCAN_TOP_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: scan-chains-xbar_port scan-flush-xbar_port scan-flush-bad-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
+	scan-flush-bad-xbar_top \
 	scan-xcheck-rtl scan-xcheck-bad scan-xcheck-xbar_port scan-xcheck-xbar_top
 
-# Stitched netlists. The partition's is written by the place stage of
-# tools/flow.mk; the stitching log is the global placement step's.
-SCAN_PORT_NETLIST ?= $(BUILD)/xbar_port/place/xbar_port.v
+# Stitched netlists: the final one where the layout got that far, else the
+# placed one that the place stage writes. The stitching log is the global
+# placement step's either way.
+SCAN_PORT_NETLIST ?= $(firstword $(wildcard $(BUILD)/xbar_port/results/asap7/xbar_port/base/6_final.v) \
+	$(BUILD)/xbar_port/place/xbar_port.v)
 SCAN_PORT_LOG ?= $(BUILD)/xbar_port/logs/asap7/xbar_port/base/3_3_place_gp.log
-SCAN_TOP_NETLIST ?= $(BUILD)/xbar_top/place/xbar_top.v
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/xbar_top/results/asap7/xbar_top/base/6_final.v) \
+	$(BUILD)/xbar_top/place/xbar_top.v)
 SCAN_TOP_LOG ?= $(BUILD)/xbar_top/logs/asap7/xbar_top/base/3_3_place_gp.log
 
 scan_need = test -s $(1) || { echo "scan: no $(2) at $(1)"; exit 1; }
@@ -44,7 +49,7 @@ scan-chains-xbar_top: $(SCAN_CHAINS)/xbar_top.expect
 $(SCAN_CHAINS)/xbar_port.expect: $(wildcard $(SCAN_PORT_NETLIST)) scripts/scan_chains.py
 	@$(call scan_need,$(SCAN_PORT_NETLIST),stitched partition netlist)
 	mkdir -p $(SCAN_CHAINS)
-	$(SCAN_PYTHON) scripts/scan_chains.py --netlist $(SCAN_PORT_NETLIST) --top xbar_port --chains 2 \
+	$(SCAN_PIN) $(SCAN_PYTHON) scripts/scan_chains.py --netlist $(SCAN_PORT_NETLIST) --top xbar_port --chains 2 \
 		--stitch-log $(SCAN_PORT_LOG) --expect $@.tmp --report $(SCAN_CHAINS)/xbar_port.rpt
 	mv $@.tmp $@
 
@@ -55,7 +60,7 @@ $(SCAN_CHAINS)/xbar_top.expect: scripts/scan_chains.py $(wildcard $(SCAN_TOP_NET
 	@$(call scan_need,$(SCAN_TOP_NETLIST),stitched top netlist)
 	@$(call scan_need,$(SCAN_PORT_NETLIST),stitched partition netlist)
 	mkdir -p $(SCAN_CHAINS)
-	$(SCAN_PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PORT_NETLIST) --top xbar_top \
+	$(SCAN_PIN) $(SCAN_PYTHON) scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PORT_NETLIST) --top xbar_top \
 		--chains 20 $(SCAN_TOP_PORT_LOGS) --stitch-log $(SCAN_TOP_LOG) --expect $@.tmp --report $(SCAN_CHAINS)/xbar_top.rpt
 	mv $@.tmp $@
 
@@ -65,7 +70,7 @@ $(SCAN_CHAINS)/xbar_top.expect: scripts/scan_chains.py $(wildcard $(SCAN_TOP_NET
 SCAN_CELLS := $(SCAN_BUILD)/cells/asap7_cells.v
 $(SCAN_CELLS):
 	mkdir -p $(dir $@)
-	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	$(SCAN_PIN) yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 		> $(dir $@)/yosys.log 2>&1
 
 SCAN_KIT_MODELS := $(SCAN_BUILD)/cells/kit/done
@@ -126,7 +131,7 @@ endif
 SCAN_BAD := swap open
 scan-flush-bad-xbar_port: $(SCAN_CHAINS)/xbar_port.expect $(SCAN_CELLS) $(SCAN_KIT_MODELS)
 	for mutation in $(SCAN_BAD); do \
-		$(SCAN_PYTHON) tests/cases/scan_break_chain.py --netlist $(SCAN_PORT_NETLIST) \
+		$(SCAN_PIN) $(SCAN_PYTHON) tests/cases/scan_break_chain.py --netlist $(SCAN_PORT_NETLIST) \
 			--report $(SCAN_CHAINS)/xbar_port.rpt --mutation $$mutation --out $(SCAN_FLUSH)/bad_$$mutation.v || exit 1; \
 	done
 	for mutation in $(SCAN_BAD); do \
@@ -141,6 +146,28 @@ scan-flush-bad-xbar_port: $(SCAN_CHAINS)/xbar_port.expect $(SCAN_CELLS) $(SCAN_K
 				{ echo "scan: $$simulator ended the $$mutation case without a verdict"; exit 1; }; \
 			echo "$$name:"; grep '^scan:' $(SCAN_FLUSH)/$$name/flush.log | tail -3; \
 		done; \
+	done
+
+# The top's flush must reject the same faults in one of its own chains, and
+# only that chain may fail.
+SCAN_TOP_BAD_CHAIN := 16
+scan-flush-bad-xbar_top: $(SCAN_CHAINS)/xbar_top.expect $(SCAN_KIT_MODELS)
+	mkdir -p $(SCAN_FLUSH)
+	for mutation in $(SCAN_BAD); do \
+		$(SCAN_PIN) $(SCAN_PYTHON) tests/cases/scan_break_chain.py --netlist $(SCAN_TOP_NETLIST) \
+			--report $(SCAN_CHAINS)/xbar_top.rpt --chain $(SCAN_TOP_BAD_CHAIN) --mutation $$mutation \
+			--out $(SCAN_FLUSH)/bad_top_$$mutation.v || exit 1; \
+	done
+	for mutation in $(SCAN_BAD); do \
+		name=bad_top_$${mutation}_poppy; \
+		( $(call scan_flush_poppy,$$name,$(subst $(SCAN_TOP_NETLIST),$(SCAN_FLUSH)/bad_top_$$mutation.v,$(SCAN_TOP_FLUSH_FILES)),$<,-DSCAN_TOP) ) && \
+			{ echo "scan: poppy passed a top netlist with a $$mutation fault"; exit 1; }; \
+		grep -q 'scan: 1 of 20 chains failed the flush' $(SCAN_FLUSH)/$$name/flush.log && \
+			grep -q '^scan: chain $(SCAN_TOP_BAD_CHAIN) cycle' $(SCAN_FLUSH)/$$name/flush.log || \
+			{ echo "scan: the $$mutation case did not fail on chain $(SCAN_TOP_BAD_CHAIN) alone"; \
+				$(call scan_flush_show,$$name); exit 1; }; \
+		echo "$$name:"; grep '^scan: chain $(SCAN_TOP_BAD_CHAIN) ' $(SCAN_FLUSH)/$$name/flush.log | tail -1; \
+		grep -o 'scan: .* chains failed the flush' $(SCAN_FLUSH)/$$name/flush.log; \
 	done
 
 # Control outputs known after reset, in four states. The design's own
@@ -161,7 +188,7 @@ scan-xcheck-rtl:
 
 SCAN_BAD_RTL := $(SCAN_XCHECK)/bad_rtl
 scan-xcheck-bad:
-	$(SCAN_PYTHON) tests/cases/xcheck_unreset_register.py --source rtl/xbar_tx_lanes.sv \
+	$(SCAN_PIN) $(SCAN_PYTHON) tests/cases/xcheck_unreset_register.py --source rtl/xbar_tx_lanes.sv \
 		--register 'lane_valid[lane]' --out $(SCAN_BAD_RTL)
 	if $(call scan_xcheck,xbar_port_bad,$(subst rtl/xbar_tx_lanes.sv,$(SCAN_BAD_RTL)/xbar_tx_lanes.sv,$(SCAN_PORT_FILES)),); then \
 		echo "xcheck: the partition passed with a valid register without reset"; exit 1; fi
