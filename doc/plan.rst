@@ -504,6 +504,13 @@ lanes 0 to 3), with each lane's clock in the middle of its 33 bits. That is
 two 128-bit cell buses among them) sit on the inner edge above or below the
 port's own SRAMs.
 
+A lane strip of 4.32 um separates each partition from the die edge. Its six
+outer rows hold a buffer for every lane port, right between the top's pin and
+the partition's pin, and the rest is the rows' keep-out from the partition.
+The scan ports of the partitions' chains sit on the outer edge in the channel
+west of their partition, and those of the top's own four chains on the west
+edge beside the band, one pair for each quarter of the band's rows.
+
 Partition size
 ~~~~~~~~~~~~~~
 
@@ -519,8 +526,11 @@ tx FIFO to 20,100, so we build depth 12 and the partition stays about a
 quarter under its estimate. It is not padded. The top has 23,099 cells of its
 own against the 18,000 planned, mostly the 3,072 crossbar data flops and the
 counters, so the slice is about 184,000 cells after synthesis against the
-planned 226,000. The partition outline follows from the synthesized area at
-58% and is 110.3 by 56.7 um.
+planned 226,000. The partition outline first followed from the synthesized
+area at 58% (110.3 by 56.7 um), and the routed partition then measured 63.9%,
+because scan flops, repair, hold buffers and the clock trees add about 10% to
+the area. The outline is now sized from the scan netlist's area grown by 1.11,
+which gives 116.2 by 59.4 um and 57.4% after routing (runs/xbar_port_signoff.rst).
 
 Central band
 ~~~~~~~~~~~~
@@ -558,7 +568,9 @@ band height                      2 x 39.6 + 56, with margin                140
 SRAMs per port                   two pairs of 26.7 with halos              60
 ================================ ========================================= =========
 
-The die is about 524 by 262 um. The top's logic is small against the band,
+The die is about 524 by 262 um, and as built 522.7 by 261.4 um, with
+channels of 11.6 um and 49.4 um of band between the SRAM rows for the buses
+(57% of its M4 and M6 tracks). The top's logic is small against the band,
 whose height is set by the bus wiring, not by cell area. Partitions route
 signals on M2 to M6 and the top on M2 to M7.
 
@@ -618,3 +630,28 @@ Since a clock's skew is limited to 80 ps, the deeper FIFO flops sit at most
 FIFO paths get delay cells where hold needs them. The tx outputs come straight
 from flops, about 0.15 ns after the flop's clock, so even at the 350 ps
 insertion limit the 1.1 ns clock to output keeps about 0.6 ns of margin.
+
+As built
+~~~~~~~~
+
+A buffer at the core_clk pin feeds the test mux, and a trunk of BUFx16f
+buffers about 130 um apart runs up the west channel and along the centre line
+to the middle of the die. There an H of BUFx24 and BUFx12f buffers splits into
+one tap for each column of partitions, and a BUFx24 beside each partition's
+core_clk pin drives it. Each column's tap also feeds a root for the top's
+registers nearest to it, under which the tree builder makes the register tree
+and a tree below every clock gate. Each SRAM's two clock pins get a driver of
+their own, fed from the register tree's buffer whose arrival is nearest to 50
+ps plus the driver's delay ahead of the registers' mean. pclk has a trunk like
+core_clk's, two rows above it, and test_clk reaches the partitions' test_clk
+pins through a trunk and taps like core_clk's, a row below, so that the lane
+and tx registers shift with the top's.
+
+On the layout of run xbar_top_final_columns, with the parasitics of the final
+layout at the slow corner, the partitions' core_clk pins see 463 ps, the
+partitions' own registers about 610 ps, the top's registers 545 to 698 ps and
+the SRAMs 516 to 607 ps. The plan's 45 ps per 100 um of trunk held, but the
+mux, the H and the register trees below the clock gates take about 200 ps more
+than planned, so the insertion delay is about 100 ps over its 600 ps limit
+and the skew over all flops and SRAMs is about 180 ps against 100. Both stand
+open in signoff/pending.

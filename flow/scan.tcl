@@ -204,6 +204,7 @@ proc scan::stitch {chains home_domain lockup_master {first 0} {fold 0}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set lockup_flop [$db findMaster $lockup_master]
+    set output_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
     # Flops by clock domain
     set domains {}
@@ -285,13 +286,21 @@ proc scan::stitch {chains home_domain lockup_master {first 0} {fold 0}} {
                 incr length
             }
         }
+        # The last flop's output also feeds logic, so the port gets a buffer of its own
         set port [$block findBTerm "scan_out\[$bit\]"]
         set old [$port getNet]
         $port disconnect
         if {[llength [$from getBTerms]]} {
             error "scan: chain $bit would end on another port"
         }
-        $port connect $from
+        set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$bit"]
+        lassign [$previous getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $from
+        set out [odb::dbNet_create $block "scan_out_buffer_${bit}_out"]
+        [$buffer findITerm Y] connect $out
+        $port connect $out
         scan::drop_if_unread $old
         utl::info FLW 902 "Scan: chain $bit has $length flops, ending at [$previous getName]."
     }

@@ -56,5 +56,5 @@ export SETUP_SLACK_MARGIN     = 0
 export TOP_SHIFT_SDC          = $(TOP_INPUTS)/xbar_top_shift.sdc
 export XBAR_MODES_TCL         = $(TOP_INPUTS)/modes.tcl
 
-# Routing: repair at global route in both modes
-export PRE_GLOBAL_ROUTE_TCL   = $(TOP_INPUTS)/modes.tcl
+# Routing
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_INPUTS)/pre_global_route.tcl

@@ -344,8 +344,31 @@ def crossbar_boxes(column_x, partition, sram, width, height, bus_bottom, bus_top
     arbiter_w, arbiter_h = ARBITER_SIZE
     boxes[("arbiter", 0)] = (width / 2 - arbiter_w / 2, height / 2 - arbiter_h / 2,
                              width / 2 + arbiter_w / 2, height / 2 + arbiter_h / 2)
-    return {key: (snap(x0, SITE_WIDTH), snap(y0, ROW_HEIGHT), snap(x1, SITE_WIDTH), snap(y1, ROW_HEIGHT))
-            for key, (x0, y0, x1, y1) in boxes.items()}
+    boxes = {key: (snap(x0, SITE_WIDTH), snap(y0, ROW_HEIGHT), snap(x1, SITE_WIDTH), snap(y1, ROW_HEIGHT))
+             for key, (x0, y0, x1, y1) in boxes.items()}
+
+    # Regions must not overlap: a cell in two regions fails the placement check. The
+    # groups beside the arbiter give way to it along the axis of the smaller overlap.
+    arbiter = boxes[("arbiter", 0)]
+    for key, (x0, y0, x1, y1) in boxes.items():
+        if key[0] == "arbiter":
+            continue
+        dx = min(x1, arbiter[2]) - max(x0, arbiter[0])
+        dy = min(y1, arbiter[3]) - max(y0, arbiter[1])
+        if dx <= 0 or dy <= 0:
+            continue
+        if dx < dy:
+            x0, x1 = (x0, arbiter[0]) if x0 < arbiter[0] else (arbiter[2], x1)
+        else:
+            y0, y1 = (y0, arbiter[1]) if y0 < arbiter[1] else (arbiter[3], y1)
+        boxes[key] = (x0, y0, x1, y1)
+    keys = sorted(boxes)
+    for index, first in enumerate(keys):
+        for second in keys[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if min(a[2], b[2]) > max(a[0], b[0]) and min(a[3], b[3]) > max(a[1], b[1]):
+                sys.exit(f"regions {first} and {second} overlap")
+    return boxes
 
 
 def write_macros_tcl(path, place, boxes):

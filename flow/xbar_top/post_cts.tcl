@@ -34,7 +34,7 @@ puts [format "SRAM clock drivers' target: %.1f ps, 50 ps and a driver ahead of t
 # Only buffers of the register tree ahead of the clock gates are candidates.
 set taps {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_*_core_clk_registers_out [$inst getName]] || [$inst getName] eq "core_clk_registers" } {
+  if { [string match clkbuf_*_core_clk_registers*_out [$inst getName]] || [string match core_clk_registers* [$inst getName]] } {
     set output [$inst findITerm Y]
     lassign [$output getAvgXY] found x y
     lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
@@ -90,7 +90,8 @@ source $::env(XBAR_MODES_TCL)
 estimate_parasitics -placement
 
 # Hold gets a margin only behind the tree. Under ideal clocks a margin buffered every
-# short path (11,700 buffers at placement).
+# short path (11,700 buffers at placement). Setup gets one for sign-off's extraction.
 set ::env(HOLD_SLACK_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 50
 repair_timing_helper
 detailed_placement

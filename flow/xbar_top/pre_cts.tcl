@@ -1,6 +1,6 @@
 # Clock tree of core_clk: a trunk from the test mux to the die centre, equal taps to the
-# partitions' core_clk pins, and a register tree that the tree builder makes below the centre.
-# The SRAMs' clock pins are taken off here and tapped from the register tree afterwards.
+# partitions' core_clk pins, and at each column a register tree that the tree builder makes.
+# The SRAMs' clock pins are taken off here and tapped from the register trees afterwards.
 
 # Clock wires are priced as M5, on which the tree's trunks are routed; the platform's
 # clock value is nearer M2's.
@@ -30,6 +30,21 @@ proc location {iterm} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Clock port buffers
+# Every port that switches gets a buffer; the flow's port buffering leaves clocks out.
+foreach port {core_clk pclk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
+  set port_net [clock_buffer ${port}_port_buffer $trunk_master $net \
+    [expr { [ord::dbu_to_microns [$box xMax]] + 1.0 }] [ord::dbu_to_microns [$box yMin]]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+}
+
 # Sinks of the test mux's output
 set root [[[$block findInst u_port0] findITerm core_clk] getNet]
 set partition_pins {}
@@ -53,25 +68,23 @@ puts "core_clk: [llength $partition_pins] partition pins, [llength $::sram_clock
 set die [$block getDieArea]
 set centre_x [ord::dbu_to_microns [$die xCenter]]
 set centre_y [ord::dbu_to_microns [$die yCenter]]
+# Band
 set band_bottom 1e9
 set band_top 0
-set die_top [ord::dbu_to_microns [$die yMax]]
-foreach row [$block getRows] {
-  # rows of the lane strips along the die edges are not the band's
-  set row_y [ord::dbu_to_microns [[$row getBBox] yMin]]
-  if { $row_y < $::env(XBAR_LANE_STRIP) || $row_y > $die_top - $::env(XBAR_LANE_STRIP) } {
-    continue
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
+    set band_bottom [expr { min($band_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]]) }]
+    set band_top [expr { max($band_top, [ord::dbu_to_microns [[$inst getBBox] yMax]]) }]
   }
-  set band_bottom [expr { min($band_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]]) }]
-  set band_top [expr { max($band_top, [ord::dbu_to_microns [[$row getBBox] yMax]]) }]
 }
 
 # Trunk
 # A buffer beside the mux, then up the band's west end to the centre line and east to
-# the die centre, a buffer about every 80 um.
+# the die centre, a buffer about every 130 um. Shorter steps added a buffer's delay each
+# for little gain in slew, and the insertion delay went over its limit.
 lassign [location $mux] mux_x mux_y
 set points [list [list $mux_x [expr { $mux_y + 1.0 }]] [list $mux_x $centre_y]]
-set steps [expr { int(ceil(($centre_x - $mux_x) / 80.0)) }]
+set steps [expr { int(ceil(($centre_x - $mux_x) / 130.0)) }]
 for { set step 1 } { $step <= $steps } { incr step } {
   lappend points [list [expr { $mux_x + ($centre_x - $mux_x) * $step / $steps }] $centre_y]
 }
@@ -112,15 +125,17 @@ foreach iterm $partition_pins {
   lappend columns($column) $iterm
 }
 set column_xs [lsort -real [array names columns]]
+set column_taps {}
 if { [llength $column_xs] != 4 } {
   utl::error FLW 2 "expected the partitions' core_clk pins in four columns, found [llength $column_xs]"
 }
 foreach half {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
   set half_x [expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 }]
-  set half_net [clock_buffer core_clk_$half $tap_master $centre $half_x $centre_y]
+  set half_net [clock_buffer core_clk_$half $pin_master $centre $half_x $centre_y]
   foreach column $pair {
     set pin_x [[lindex $columns($column) 0] getAvgXY]
     set column_net [clock_buffer core_clk_column$column $tap_master $half_net [ord::dbu_to_microns [lindex $pin_x 1]] $centre_y]
+    lappend column_taps [list [ord::dbu_to_microns [lindex $pin_x 1]] $column_net]
     foreach iterm $columns($column) {
       lassign [location $iterm] x y
       set name [[$iterm getInst] getName]
@@ -145,8 +160,8 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "xbar_port" } {
     set iterm [$inst findITerm test_clk]
     lappend test_pins $iterm
-    if { [$iterm getNet] ni $old_test_nets } {
-      lappend old_test_nets [$iterm getNet]
+    if { [[$iterm getNet] getName] ni $old_test_nets } {
+      lappend old_test_nets [[$iterm getNet] getName]
     }
   }
 }
@@ -172,7 +187,7 @@ if { [llength $test_column_xs] != 4 } {
 }
 foreach half {west east} pair [list [lrange $test_column_xs 0 1] [lrange $test_column_xs 2 3]] {
   set half_x [expr { ([lindex $pair 0] + [lindex $pair 1]) / 2.0 }]
-  set half_net [clock_buffer test_clk_$half $tap_master $test_centre $half_x [expr { $centre_y - 0.54 }]]
+  set half_net [clock_buffer test_clk_$half $pin_master $test_centre $half_x [expr { $centre_y - 0.54 }]]
   foreach column $pair {
     lassign [location [lindex $test_columns($column) 0]] pin_x pin_y
     set column_net [clock_buffer test_clk_column$column $tap_master $half_net $pin_x [expr { $centre_y - 0.54 }]]
@@ -187,15 +202,15 @@ foreach half {west east} pair [list [lrange $test_column_xs 0 1] [lrange $test_c
 }
 set removed 0
 while { [llength $old_test_nets] > 0 } {
-  set net [lindex $old_test_nets 0]
+  set net [$block findNet [lindex $old_test_nets 0]]
   set old_test_nets [lrange $old_test_nets 1 end]
-  if { $net eq $test_clk || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 } {
+  if { $net eq "NULL" || $net eq $test_clk || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1 } {
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-      set input [[$inst findITerm A] getNet]
+      set input [[[$inst findITerm A] getNet] getName]
       odb::dbInst_destroy $inst
       lappend old_test_nets $input
       incr removed
@@ -208,12 +223,27 @@ while { [llength $old_test_nets] > 0 } {
 puts "test_clk: [llength $test_pins] partition pins behind a trunk and taps like core_clk's;\
   $removed repair buffers on the way removed"
 
-# Register tree
-# The tree builder makes it below one buffer at the centre, and under every clock gate.
-set registers [clock_buffer core_clk_registers $tap_master $centre $centre_x $centre_y]
+# Register trees
+# Each column's tap also feeds a root for the registers nearest to it, so that they hang
+# as deep as the partitions' own registers do. A single tree from the centre reached the
+# far ends of the band 360 ps after its root. The tree builder makes a tree below each
+# root, and under every clock gate.
+set register_roots {}
+foreach tap $column_taps {
+  lassign $tap column_x column_net
+  set root [clock_buffer core_clk_registers[llength $register_roots] $tap_master $column_net $column_x [expr { $centre_y + 0.54 }]]
+  lappend register_roots [list $column_x $root]
+}
 foreach iterm $register_pins {
+  lassign [location $iterm] x y
+  set nearest ""
+  foreach root $register_roots {
+    if { $nearest eq "" || abs([lindex $root 0] - $x) < abs([lindex $nearest 0] - $x) } {
+      set nearest $root
+    }
+  }
   $iterm disconnect
-  $iterm connect $registers
+  $iterm connect [lindex $nearest 1]
 }
 foreach iterm $::sram_clock_pins {
   $iterm disconnect
@@ -237,7 +267,7 @@ proc gated_nets {nets} {
   return $found
 }
 
-set tree_nets [list $registers $pclk_root]
+set tree_nets [concat [lmap root $register_roots { lindex $root 1 }] [list $pclk_root]]
 lappend tree_nets {*}[gated_nets $tree_nets]
 puts "Tree builder nets: [llength $tree_nets], clock gates' outputs included"
 

@@ -16,7 +16,11 @@ if { $stage ne "placed" } {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_INPUTS)/layer_rc.tcl
-if { $stage eq "routed" } {
+if { $stage eq "final" } {
+  read_spef $::env(TOP_SPEF)
+} elseif { $stage eq "routed" } {
+  # An extraction in this session left the clock trunks at a sixth of the capacitance that
+  # the final stage's parasitics give, so only the final report counts after routing.
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
