@@ -80,6 +80,7 @@ inputs-xbar_top: $(TOP_DIR)/synth/done $(PORT_VIEWS_TARGET)
 	$(call top_refresh,$(TOP_FLOW)/post_floorplan.tcl,$(TOP_INPUTS)/post_floorplan.tcl,2_1_floorplan)
 	$(call top_refresh,$(TOP_FLOW)/post_global_place.tcl,$(TOP_INPUTS)/post_global_place.tcl,3_3_place_gp)
 	$(call top_refresh,$(TOP_FLOW)/modes.tcl,$(TOP_INPUTS)/modes.tcl,4_1_cts)
+	$(call top_refresh,$(TOP_FLOW)/pre_global_route.tcl,$(TOP_INPUTS)/pre_global_route.tcl,5_1_grt)
 	$(call top_refresh,constraints/xbar_top/shift.sdc,$(TOP_INPUTS)/xbar_top_shift.sdc,4_1_cts)
 	python3 $(TOP_FLOW)/floorplan.py --netlist $(TOP_INPUTS)/xbar_top.v --partition-lef $(TOP_INPUTS)/xbar_port.lef \
 	  --sram-lef $(SRAM_LEF) --out $(TOP_BUILD)/floorplan --sources $(TOP_BUILD)/floorplan/power_sources.toml \
@@ -155,6 +156,8 @@ final-xbar_top: route-xbar_top $(PORT_FINAL_TARGET)
 	@mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/xbar_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/xbar_top.gds
+	$(call top_report,$(TOP_RESULTS)/6_final.odb,final,slow,TOP_SPEF=$(TOP_RESULTS)/6_final.spef)
+	$(call top_report,$(TOP_RESULTS)/6_final.odb,final,fast,TOP_SPEF=$(TOP_RESULTS)/6_final.spef)
 
 # laypnr's database is passed on as DEF
 define top_def
@@ -166,7 +169,7 @@ endef
 # Timing of one stage at one corner, in $(TOP_BUILD)/reports/STAGE_CORNER.txt
 define top_report
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report_timing.tcl) RUN_LOG_NAME_STEM=report_$(2)_$(3) \
-	  TOP_ODB=$(abspath $(1)) TOP_CORNER=$(3) TOP_STAGE=$(2) TOP_SDC=$(TOP_INPUTS)/xbar_top.sdc \
+	  TOP_ODB=$(abspath $(1)) TOP_CORNER=$(3) TOP_STAGE=$(2) TOP_SDC=$(TOP_INPUTS)/xbar_top.sdc $(4) \
 	  TOP_OUT=$(abspath $(TOP_BUILD))/reports > /dev/null
 	cat $(TOP_BUILD)/reports/$(2)_$(3).txt
 endef
