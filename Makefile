@@ -51,14 +51,19 @@ ci: ci-model
 	$(MAKE) -j 3 --output-sync=target ci-function-top ci-function-port ci-layout
 
 # From a clean checkout: both levels to GDS, sign-off of the partition, then
-# of the top (which needs the partition's run), then the own reports.
+# of the top (which needs the partition's run), then the own checks and
+# reports. Every step runs even when one before it fails.
 signoff:
 	$(MAKE) final-xbar_port
 	$(MAKE) views-xbar_port VIEWS_FROM=final
-	signoff run signoff/xbar_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port
 	$(MAKE) final-xbar_top
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top
-	$(MAKE) scan-flush-xbar_port scan-xcheck-rtl report-gray-buses report-clocks report-flat-timing report-targets
+	status=0; \
+	signoff run signoff/xbar_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port || status=1; \
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
+	$(MAKE) -k scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
+		scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
+		report-gray-buses report-clocks report-flat-timing report-targets || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
