@@ -16,3 +16,6 @@ xbar_top_place_final,2026-12-20,xbar_top,place,61.2,0,51.4,316,,6168.6,4ada5ca,p
 xbar_top_route_pclk_trunk,2026-12-20,xbar_top,route,39.9,0,2.3,,0,7224.1,4ada5ca,pclk tree behind a trunk like core_clk's; extracted; slow setup and fast hold (slow hold +14.5 ps); GDS with the partition merged
 xbar_top_signoff_slack,2026-12-20,xbar_top,signoff,21.4,,-193.8,,,,4ada5ca,signoff --only slack and electrical on the routed top: func setup and hold met; shift output hold at the tx lanes -193.8 ps and 20 pclk-to-core hold ends -99.7 ps; port_buffers fails
 xbar_port_signoff,2026-12-20,xbar_port,signoff,31.6,0,17.7,0,0,3734.9,1bb2981,SIGNOFF PASS (run 2 with --record); run 1 failed exceptions (shift false path matched nothing) and gatesim (top crossbar assertion at 0 ns)
+xbar_top_place_scan,2026-12-20,xbar_top,place,-27.7,-54.2,7.8,464,,6294.2,d549147,own scan chains across the band from their ports; lane strip with rows and port buffers; scan_out misses its 444 ps budget; slow setup and hold; overflow is the trial route's
+xbar_top_place_fold,2026-12-20,xbar_top,place,15.1,0,8.4,,,,d549147,each chain folds back through its quarter of the band and its ports stand on the west edge beside it
+xbar_top_final_columns,2026-12-20,xbar_top,final,36.2,0,19.4,,0,9015.2,5afd113,final parasitics; slow setup and fast hold; contiguous rows; register roots at the column taps; core_clk 545 to 698 ps at the registers and 463 ps at the partitions' pins (slow); 70929 cells
