@@ -19,3 +19,5 @@ xbar_port_signoff,2026-12-20,xbar_port,signoff,31.6,0,17.7,0,0,3734.9,1bb2981,SI
 xbar_top_place_scan,2026-12-20,xbar_top,place,-27.7,-54.2,7.8,464,,6294.2,d549147,own scan chains across the band from their ports; lane strip with rows and port buffers; scan_out misses its 444 ps budget; slow setup and hold; overflow is the trial route's
 xbar_top_place_fold,2026-12-20,xbar_top,place,15.1,0,8.4,,,,d549147,each chain folds back through its quarter of the band and its ports stand on the west edge beside it
 xbar_top_final_columns,2026-12-20,xbar_top,final,36.2,0,19.4,,0,9015.2,5afd113,final parasitics; slow setup and fast hold; contiguous rows; register roots at the column taps; core_clk 545 to 698 ps at the registers and 463 ps at the partitions' pins (slow); 70929 cells
+xbar_port_route_grown,2026-12-20,xbar_port,route,58.8,0,16.3,0,0,3745.0,5afd113,outline from the scan netlist's area grown by 1.11 at 58% (116.2 x 59.4 um); scan_out buffers; views with test_clk arcs; figures are sign-off run 4's
+xbar_port_signoff_4,2026-12-20,xbar_port,signoff,58.8,0,16.3,0,0,3745.0,5afd113,SIGNOFF PASS with --record; utilization 57.7%; IR 0.40%; 11.20 mW; clock skew 82.3 ps by sign-off

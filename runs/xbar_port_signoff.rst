@@ -131,3 +131,37 @@ mutants of the partition's draw survive (``u_ingress.returned_valid`` and
 ``u_egress.line_returned[7]``, each stuck at 1), within the bars. The partition still misses the
 specification's utilization of 58% (63.9%), which the sign-off command does
 not judge; it is listed with the project's own items in signoff/pending.
+
+Run 4: the grown outline, SIGNOFF PASS
+--------------------------------------
+
+The outline is now sized from the scan netlist's area grown by 1.11 at 58%,
+and the last flop of each chain reaches ``scan_out`` through a buffer of its
+own (run 4's first try failed ``port_buffers`` on ``scan_out[0]``, which the
+chain's last flop drove along with its logic). The views carry the lane and
+tx registers' arcs from test_clk as well. The layout was rebuilt from the
+committed files (run xbar_port_route_grown) and the whole run, with
+``--record``, gave::
+
+    SIGNOFF PASS xbar_port: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+============================= ================= =================
+figure                        run 3             run 4
+============================= ================= =================
+die                           110.5 x 56.4 um   116.2 x 59.4 um
+cell area, utilization        3,735 um2, 63.9%  3,745 um2, 57.7%
+setup slack, slow corner      +31.6 ps          +58.8 ps
+hold slack, fast corner       +17.7 ps          +16.3 ps
+clock skew (sign-off)         73.5 ps           82.3 ps
+static IR drop                0.53%             0.40%
+power                         11.06 mW          11.20 mW
+mutants, all / control        28 of 30 / met    28 of 30 / 100%
+============================= ================= =================
+
+DRC again ran on 36 of the 72 windows, and LVS traced metal and vias without
+extracting devices. The same two mutants survive (``u_ingress.returned_valid``
+and ``u_egress.line_returned[7]``, each stuck at 1). The project's clock
+report reads 82.7 ps of skew on rx1_clk at the slow corner, over the
+specification's 80 ps; sign-off's clock check, which bounds skew by its own
+rule, passes. That item stands in signoff/pending.
