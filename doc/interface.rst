@@ -292,6 +292,22 @@ scan_in          in    20      chains 2N and 2N+1 run through port N, 16 to 19
 scan_out         out   20
 ================ ===== ======= ================================================
 
+The chains shift on the rising edge of test_clk with ``test_mode`` and
+``scan_en`` high. Lockup flops on the falling edge join clock domains inside a
+chain and count as bits. The scan flops have only an inverted output, so a
+chain either passes its pattern as shifted in or inverts it, as the table
+gives. These are the chains of the final layouts of runs xbar_port_route_grown and
+xbar_top_final_columns, as the chain trace reads them.
+
+============== ========================== ======= ========= =========
+chains         path                       flops   lockups   inverts
+============== ========================== ======= ========= =========
+2N             through port N             2,666   4         no
+2N + 1         through port N             2,665   3         no
+16             top, lowest band quarter   1,651   2         yes
+17 to 19       top, next band quarters    1,651   0         yes
+============== ========================== ======= ========= =========
+
 Registers
 ---------
 
