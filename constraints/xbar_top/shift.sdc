@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 # While shifting, test_clk drives every register: through the core_clk and
 # pclk muxes here, and through the lane and tx muxes in the partitions, whose
 # views carry the lane and tx registers' arcs from their test_clk pins. The
-# lane and tx clock ports carry no clock in this mode and are timed as inputs.
+# lane clock ports carry no clock in this mode and are timed as inputs.
 create_clock -name test_clk -period 10000 [get_ports test_clk]
 
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
@@ -14,6 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 # Shift mode on
 # test_mode high selects test_clk at every clock mux.
 set_case_analysis 1 [get_ports test_mode]
+# The tx muxes inside the partitions pass test_clk, so the tx clock ports reach
+# no register while shifting. They are held low, so that no arc of the
+# partitions' views from their tx_clk pins is timed as a clock or as data.
+set_case_analysis 0 [get_ports p*_tx_clk]
 # scan_en high puts every scan flop on its SI input and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
@@ -38,6 +42,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set shift_inputs [all_inputs -no_clocks]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports test_mode]]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports scan_en]]
+foreach port [get_ports p*_tx_clk] {
+    set shift_inputs [lsearch -all -inline -not -exact $shift_inputs $port]
+}
 set shift_outputs [all_outputs]
 set shift_edge [at_mean_arrival test_clk]
 set_input_delay {*}$shift_edge -max 3000 $shift_inputs
