@@ -120,10 +120,14 @@ Runs
        destination is changed with a header check that still passes and a
        CRC-32 that fails (S4), gaps of 1 to 4 lost cells to one VOQ, a line
        card overrunning a full VOQ behind a blocked output, and a marker out
-       of line on one lane. Then line rate traffic resumes.
+       of line on one lane. Then port 0's rx lanes fall silent (empty slots)
+       while its line card withholds credit and every input sends to output
+       0, and then line rate traffic resumes.
      - Exactly the damaged and overrun cells are lost, and the cells up to the
        next marker after the lane error. CRC_ERR, HDR_ERR, VOQ_DROP, LOST and
-       LANE_ERR step as the specification says. The line card holds four
+       LANE_ERR step as the specification says. While port 0 is silent its
+       egress goes on to exactly LC_CREDIT cells on the returned count of the
+       last header, which starts with bit 7 clear. The line card holds four
        credits per VOQ again once the sent counts have come round, and the
        throughput over the last 20 us is at least 99%.
    * - apb
