@@ -647,10 +647,10 @@ core_clk's, two rows above it, and test_clk reaches the partitions' test_clk
 pins through a trunk and taps like core_clk's, a row below, so that the lane
 and tx registers shift with the top's.
 
-On the layout of run xbar_top_final_columns, with the parasitics of the final
-layout at the slow corner, the partitions' core_clk pins see 463 ps, the
-partitions' own registers about 610 ps, the top's registers 545 to 698 ps and
-the SRAMs 516 to 607 ps. The plan's 45 ps per 100 um of trunk held, but the
+On the layout of run xbar_top_final_shift_tx, with the parasitics of the
+final layout at the slow corner, the partitions' core_clk pins see 456 ps,
+the partitions' own registers about 605 ps, the top's registers 538 to 690 ps
+and the SRAMs 509 to 600 ps. The plan's 45 ps per 100 um of trunk held, but the
 mux, the H and the register trees below the clock gates take about 200 ps more
 than planned, so the insertion delay is about 100 ps over its 600 ps limit
 and the skew over all flops and SRAMs is about 180 ps against 100. Both stand

@@ -117,3 +117,9 @@ partition's test_clk pin. While scan_en is high no flop takes its D input, but
 the cells' hold checks on D have no condition. Sign-off times the top with the
 partition's views and does not see these paths. The item stands in
 signoff/pending.
+
+The layout that sign-off's run 3 reads (run xbar_top_final_shift_tx) was built
+the same way, after the shift constraints began to hold the tx clock ports
+low. The flow then gave +29.7 ps of slow setup and +12.7 ps of fast hold,
+core_clk at 538 to 690 ps at the registers, and flat timing in func +28.4 ps
+of setup and +12.7 ps of hold.

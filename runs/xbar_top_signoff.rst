@@ -1,5 +1,8 @@
-Top sign-off, first whole run
-=============================
+Top sign-off
+============
+
+Run 1
+-----
 
 The first whole run of the top (``signoff run signoff/xbar_top.toml -j 4
 --out build/signoff/xbar_top``) read the routed top of commit 0e45b6f's
@@ -56,3 +59,31 @@ test_clk reaches the partitions' test_clk pins with no balanced taps, so
 their tx registers run about 190 ps ahead of the top's, and pclk's tree in
 shift is about 100 ps shorter than core_clk's. Both need test_clk taps built
 like core_clk's. Every item stands in signoff/pending.
+
+Run 2
+-----
+
+Run 2 (``signoff run signoff/xbar_top.toml -j 7 --record``) read the layout of
+run xbar_top_final_columns: the top's own scan chains, port buffers in the
+lane strips, test_clk taps, contiguous rows and regions apart, and the
+partition's views with their test_clk arcs. It ended in FAIL, with 24 checks
+passed (among them slack in both modes, electrical, placement, parasitics,
+rtl, equiv, structure, crossings, gatesim, mutants, coverage, lvs and DRC on
+287 of the die's 1,431 windows)::
+
+    ERROR power / ir / levels: macro.report: there is no file build/signoff/xbar_port/report.json
+    FAIL  clocks: port_skew/func/SS/core_clk: 0.046241 ns (at most 0.0444),
+          u_registers.read_data[18]$_SDFFE_PP0P_/CLK at 0.5282, mean 0.5744; 1 of 8 port registers over
+    FAIL  constrained: clock/shift: 8 register clock pins have no clock: u_port0/tx_clk, ...
+
+The partition's own run 4 was still going when run 2 started, and had emptied
+its folder, so power, ir and levels had no partition report to read. The
+constrained miss came from the shift constraints, which timed the tx clock
+ports as inputs and so left the partitions' tx_clk pins without a clock. The
+tx muxes in the partitions pass test_clk while shifting, so the ports are now
+held low in shift (constraints commit d1d45cb), and an early run on the
+placed top passed constrained, exceptions and sdc with it. The port skew miss
+is the first flop of the top's chain 16, which takes ``scan_in[16]`` in func
+mode 1.8 ps beyond the 5% of the period that sign-off allows around the mean
+arrival. The chains are stitched before the tree exists, so the flops at the
+scan ports are not chosen by their clock arrival.
