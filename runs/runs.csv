@@ -22,3 +22,4 @@ xbar_top_final_columns,2026-12-20,xbar_top,final,36.2,0,19.4,,0,9015.2,5afd113,f
 xbar_port_route_grown,2026-12-20,xbar_port,route,58.8,0,16.3,0,0,3745.0,5afd113,outline from the scan netlist's area grown by 1.11 at 58% (116.2 x 59.4 um); scan_out buffers; views with test_clk arcs; figures are sign-off run 4's
 xbar_port_signoff_4,2026-12-20,xbar_port,signoff,58.8,0,16.3,0,0,3745.0,5afd113,SIGNOFF PASS with --record; utilization 57.7%; IR 0.40%; 11.20 mW; clock skew 82.3 ps by sign-off
 xbar_top_final_shift_tx,2026-12-20,xbar_top,final,29.7,0,12.7,,0,,d1d45cb,as xbar_top_final_columns with the tx clock ports held low in shift; final parasitics; slow setup and fast hold; core_clk 538 to 690 ps at the registers (slow); 72284 cells
+xbar_top_signoff_3,2026-12-20,xbar_top,signoff,27.9,0,12.2,,0,8950.2,d1d45cb,SIGNOFF FAIL on ir (2.07% VDD 2.37% VSS at the SRAM clock drivers) and clocks (port skew 50.6 ps for 44.4); 27 passed; --record; 386.5 mW

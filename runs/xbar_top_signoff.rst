@@ -87,3 +87,47 @@ is the first flop of the top's chain 16, which takes ``scan_in[16]`` in func
 mode 1.8 ps beyond the 5% of the period that sign-off allows around the mean
 arrival. The chains are stitched before the tree exists, so the flops at the
 scan ports are not chosen by their clock arrival.
+
+Run 3
+-----
+
+Run 3 (``signoff run signoff/xbar_top.toml -j 8 --record``) read the layout
+of run xbar_top_final_shift_tx, built with the tx clock ports held low in
+shift, after the partition's run 4 had passed. It ended in FAIL with 27 checks
+passed and two failed, whose rows went into signoff/pending while the run
+went (the run reads the list when it starts)::
+
+    SIGNOFF FAIL xbar_top (not signed off): 27 passed; failed: ir, clocks
+
+============== ======== ===================================================
+check          verdict  figure or cause
+============== ======== ===================================================
+slack          pass     +27.9 ps setup, +12.2 ps hold, func and shift
+electrical     pass     every port buffered
+placement      pass     legal, taps in place
+constrained    pass     tx clock ports held low in shift
+power          pass     386.5 mW on the workload
+ir             fail     2.07% VDD, 2.37% VSS against 2%
+clocks         fail     port skew 50.6 ps against 44.4 ps on one flop
+drc            pass     0 on 287 of 1,431 windows
+gatesim        pass     24 runs on the synthesized and final netlists
+mutants        pass     29 of 30, 18 of 20
+coverage       pass     100% of lines, 99.6% of branches
+levels         pass     partition run 4 on the same GDS and RTL
+============== ======== ===================================================
+
+The drop misses only at 4 VDD and 39 VSS nodes, around the SRAM clock
+drivers. Each is a BUFx12f that switches the two clock pins of an SRAM
+(50 fF) every cycle. It stands in the last row of a pair's channel, at the
+SRAM row's edge, whose rails meet few straps::
+
+    fail drop/VDD: 2.0744 % (at most 2), 14.5 mV at core_clk_u_output_buffer1.u_ram.u_low (222.372, 189.27)
+    fail drop/VSS: 2.3746 % (at most 2), 16.6 mV at _27619_ (102.357, 189.54)
+
+The port skew miss is the first flop of the top's chain 16, which takes
+``scan_in[16]`` in func mode::
+
+    fail port_skew/func/SS/core_clk: 0.050584 ns (at most 0.0444),
+         u_registers.read_data[18]$_SDFFE_PP0P_/CLK at 0.5223, mean 0.5729; 1 of 8 port registers over
+
+Both items stand in signoff/pending.
