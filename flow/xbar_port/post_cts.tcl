@@ -3,7 +3,7 @@
 # registers get a clock buffer of their own beside them, fed straight from
 # the lane clock mux. The tree's own branches that served them are removed.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 # driver_of comes from pre_cts.tcl
 
 proc is_clock_buffer {inst} {

@@ -31,4 +31,10 @@ foreach clock {rx0_clk rx1_clk rx2_clk rx3_clk tx_clk} {
     set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$mux getMaster] getWidth] / 2}]
     $mux setLocation $x [$core yMin]
     $mux setPlacementStatus PLACED
+    # The SLVT twin: the mux is the first cell of each lane's clock path
+    set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LRS]+$} [[$mux getMaster] getName] _ASAP7_75t_SL]]
+    if {$fast eq "NULL"} {
+        error "no SLVT twin of [[$mux getMaster] getName]"
+    }
+    $mux swapMaster $fast
 }
