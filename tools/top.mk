@@ -55,6 +55,7 @@ endef
 TOP_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
   TOP_INPUTS=$(TOP_INPUTS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  XBAR_TREE_REPAIR_TCL=$(TOP_INPUTS)/top_tree_repair.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: stub-xbar_port inputs-xbar_top floorplan-xbar_top place-xbar_top cts-xbar_top route-xbar_top final-xbar_top \
@@ -100,6 +101,7 @@ inputs-xbar_top: $(TOP_DIR)/synth/done $(PORT_VIEWS_TARGET)
 	$(call top_refresh,$(TOP_FLOW)/pdn.tcl,$(TOP_INPUTS)/pdn.tcl,2_4_floorplan_pdn)
 	$(call top_refresh,$(TOP_FLOW)/pre_cts.tcl,$(TOP_INPUTS)/pre_cts.tcl,4_1_cts)
 	$(call top_refresh,$(TOP_FLOW)/post_cts.tcl,$(TOP_INPUTS)/post_cts.tcl,4_1_cts)
+	$(call top_refresh,tools/top_tree_repair.tcl,$(TOP_INPUTS)/top_tree_repair.tcl,4_1_cts)
 	$(call top_refresh,$(TOP_FLOW)/layer_rc.tcl,$(TOP_INPUTS)/layer_rc.tcl,6_final)
 	@mkdir -p $(TOP_RESULTS)
 	$(call top_refresh,$(TOP_INPUTS)/xbar_top.v,$(TOP_RESULTS)/1_2_yosys.v,1_synth)
