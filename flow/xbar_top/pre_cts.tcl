@@ -8,9 +8,12 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set pin_master [$db findMaster BUFx24_ASAP7_75t_L]
+# The hand-placed buffers are SLVT: at the slow corner each stage of the path from the pin
+# to a register costs about 30 ps, most of it in the cell and not the wire, and the path
+# has some fifteen of them.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set pin_master [$db findMaster BUFx24_ASAP7_75t_SL]
 
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -78,15 +81,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Test muxes
+# The muxes of core_clk and pclk are the first cells on each clock path after the port
+# buffer. In RVT one took 62 ps at the slow corner; the SLVT cell has the same function
+# and pins.
+foreach name {u_core_clock_mux/_03_ u_pclk_mux/_03_} {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 6 "no clock mux cell $name"
+  }
+  set fast [$db findMaster [regsub {_ASAP7_75t_[LRS]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+  if { $fast eq "NULL" } {
+    utl::error FLW 7 "no SLVT twin of [[$inst getMaster] getName]"
+  }
+  $inst swapMaster $fast
+}
+
 # Trunk
-# A buffer beside the mux, then up the band's west end to the centre line and east to
-# the die centre, a buffer about every 130 um. Shorter steps added a buffer's delay each
-# for little gain in slew, and the insertion delay went over its limit.
+# A buffer beside the mux, then along the band's west end and the centre line to the die
+# centre, in equal steps of at most 130 um along the wire. A buffer at the slow corner
+# costs about as much as the wire of 130 um between two of them, so shorter steps only
+# add stages.
 lassign [location $mux] mux_x mux_y
-set points [list [list $mux_x [expr { $mux_y + 1.0 }]] [list $mux_x $centre_y]]
-set steps [expr { int(ceil(($centre_x - $mux_x) / 130.0)) }]
+set start_y [expr { $mux_y + 1.0 }]
+set length [expr { abs($centre_y - $start_y) + abs($centre_x - $mux_x) }]
+set steps [expr { int(ceil($length / 130.0)) }]
+set points [list [list $mux_x $start_y]]
 for { set step 1 } { $step <= $steps } { incr step } {
-  lappend points [list [expr { $mux_x + ($centre_x - $mux_x) * $step / $steps }] $centre_y]
+  set along [expr { $length * $step / $steps }]
+  set rise [expr { abs($centre_y - $start_y) }]
+  if { $along <= $rise } {
+    lappend points [list $mux_x [expr { $start_y + ($centre_y > $start_y ? $along : -$along) }]]
+  } else {
+    lappend points [list [expr { $mux_x + ($along - $rise) * ($centre_x > $mux_x ? 1 : -1) }] $centre_y]
+  }
 }
 set feed $root
 set index 0
@@ -224,31 +252,66 @@ puts "test_clk: [llength $test_pins] partition pins behind a trunk and taps like
   $removed repair buffers on the way removed"
 
 # Register trees
-# Each column's tap also feeds a root for the registers nearest to it, so that they hang
-# as deep as the partitions' own registers do. A single tree from the centre reached the
-# far ends of the band 360 ps after its root. The tree builder makes a tree below each
-# root, and under every clock gate.
+# Each column's tap feeds two roots for the registers nearest to it. One takes the clock
+# gates, which drive their registers directly; the other takes the free registers one
+# buffer later, which stands for the gate's delay. The tree builder balances each root's
+# sinks but not a gate's delay: with the gates and the free registers on one root, and
+# a tree under each gate, gated registers came 100 ps after the free ones.
 set register_roots {}
+set gate_roots {}
 foreach tap $column_taps {
   lassign $tap column_x column_net
-  set root [clock_buffer core_clk_registers[llength $register_roots] $tap_master $column_net $column_x [expr { $centre_y + 0.54 }]]
+  set index [llength $register_roots]
+  set gate_root [clock_buffer core_clk_gates$index $tap_master $column_net $column_x [expr { $centre_y + 0.54 }]]
+  set delay [clock_buffer core_clk_delay$index $tap_master $column_net [expr { $column_x + 2.0 }] [expr { $centre_y + 0.54 }]]
+  set root [clock_buffer core_clk_registers$index $tap_master $delay [expr { $column_x + 4.0 }] [expr { $centre_y + 0.54 }]]
   lappend register_roots [list $column_x $root]
+  lappend gate_roots [list $column_x $gate_root]
 }
+
+# Clock gates
+# A gate drives its registers (at most about eight here) without a tree, so it is sized
+# for them, in SLVT like the rest of the tree.
+set gate_count 0
 foreach iterm $register_pins {
-  lassign [location $iterm] x y
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { ![string match ICG* $master] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set fanout [expr { $gated eq "NULL" ? 0 : [llength [$gated getITerms]] - 1 }]
+  set size [expr { $fanout <= 8 ? "x2" : ($fanout <= 16 ? "x3" : "x5") }]
+  set new_master [$db findMaster ICG${size}_ASAP7_75t_SL]
+  if { $new_master eq "NULL" } {
+    utl::error FLW 8 "no clock gate ICG${size}_ASAP7_75t_SL"
+  }
+  $inst swapMaster $new_master
+  incr gate_count
+}
+puts "core_clk: $gate_count clock gates sized for their registers"
+
+proc nearest_root {roots x} {
   set nearest ""
-  foreach root $register_roots {
+  foreach root $roots {
     if { $nearest eq "" || abs([lindex $root 0] - $x) < abs([lindex $nearest 0] - $x) } {
       set nearest $root
     }
   }
+  return [lindex $nearest 1]
+}
+foreach iterm $register_pins {
+  lassign [location $iterm] x y
+  set roots [expr { [string match ICG* [[[$iterm getInst] getMaster] getName]] ? $gate_roots : $register_roots }]
+  set root [nearest_root $roots $x]
   $iterm disconnect
-  $iterm connect [lindex $nearest 1]
+  $iterm connect $root
 }
 foreach iterm $::sram_clock_pins {
   $iterm disconnect
 }
 
+# pclk's few clock gates keep a tree below them, as before.
 proc gated_nets {nets} {
   set found {}
   foreach net $nets {
@@ -267,9 +330,89 @@ proc gated_nets {nets} {
   return $found
 }
 
-set tree_nets [concat [lmap root $register_roots { lindex $root 1 }] [list $pclk_root]]
-lappend tree_nets {*}[gated_nets $tree_nets]
-puts "Tree builder nets: [llength $tree_nets], clock gates' outputs included"
+# A gate whose registers lie in two places (the active slot registers of each input
+# buffer: some by the buffer, some by the arbiter, up to 200 um apart) gets a copy for
+# each group of its registers, beside them, with the same enables. A tree under such a
+# gate put three levels below it, 100 ps after the other registers.
+set cloned 0
+foreach root $gate_roots {
+  foreach iterm [[lindex $root 1] getITerms] {
+    set gate [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if { $gated eq "NULL" } {
+      continue
+    }
+    # Groups: a register joins the first group whose first register lies within 40 um
+    set groups {}
+    foreach sink [$gated getITerms] {
+      if { [$sink isOutputSignal] } {
+        continue
+      }
+      lassign [[$sink getInst] getLocation] x y
+      set placed 0
+      for { set index 0 } { $index < [llength $groups] } { incr index } {
+        lassign [lindex $groups $index] first_x first_y members
+        if { [ord::dbu_to_microns [expr { abs($x - $first_x) + abs($y - $first_y) }]] <= 40.0 } {
+          lappend members $sink
+          lset groups $index [list $first_x $first_y $members]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend groups [list $x $y [list $sink]]
+      }
+    }
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    # The gate keeps the group nearest to it; each other group gets a copy
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest 0
+    set nearest_distance 1e18
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index] x y
+      set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
+      if { $distance < $nearest_distance } {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      if { $index == $nearest } {
+        continue
+      }
+      set members [lindex $groups $index 2]
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $members {
+        lassign [[$sink getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      $copy setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+      $copy setPlacementStatus PLACED
+      incr cloned
+    }
+  }
+}
+puts "core_clk: $cloned clock gate copies beside registers far from their gate"
+
+set tree_nets [concat [lmap root $register_roots { lindex $root 1 }] [lmap root $gate_roots { lindex $root 1 }] \
+  [list $pclk_root] [gated_nets [list $pclk_root]]]
+puts "Tree builder nets: [llength $tree_nets]; core_clk's clock gates drive their registers without a tree"
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_skew 50 \
   -clk_nets [lmap net $tree_nets { $net getName }]]
