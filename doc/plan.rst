@@ -635,23 +635,40 @@ As built
 ~~~~~~~~
 
 A buffer at the core_clk pin feeds the test mux, and a trunk of BUFx16f
-buffers about 130 um apart runs up the west channel and along the centre line
-to the middle of the die. There an H of BUFx24 and BUFx12f buffers splits into
-one tap for each column of partitions, and a BUFx24 beside each partition's
-core_clk pin drives it. Each column's tap also feeds a root for the top's
-registers nearest to it, under which the tree builder makes the register tree
-and a tree below every clock gate. Each SRAM's two clock pins get a driver of
-their own, fed from the register tree's buffer whose arrival is nearest to 50
-ps plus the driver's delay ahead of the registers' mean. pclk has a trunk like
-core_clk's, two rows above it, and test_clk reaches the partitions' test_clk
-pins through a trunk and taps like core_clk's, a row below, so that the lane
-and tx registers shift with the top's.
+buffers runs up the west channel and along the centre line to the middle of
+the die, in four equal steps of at most 130 um along the wire. There an H of
+BUFx24 and BUFx12f buffers splits into one tap for each column of partitions,
+and a BUFx24 beside each partition's core_clk pin drives it. The test mux and
+every buffer that the layout script places are SLVT: at the slow corner each
+stage costs about 25 to 40 ps, most of it in the cell, and the RVT mux alone
+took 62 ps.
 
-On the layout of run xbar_top_final_shift_tx, with the parasitics of the
-final layout at the slow corner, the partitions' core_clk pins see 456 ps,
-the partitions' own registers about 605 ps, the top's registers 538 to 690 ps
-and the SRAMs 509 to 600 ps. The plan's 45 ps per 100 um of trunk held, but the
-mux, the H and the register trees below the clock gates take about 200 ps more
-than planned, so the insertion delay is about 100 ps over its 600 ps limit
-and the skew over all flops and SRAMs is about 180 ps against 100. Both stand
-open in signoff/pending.
+Each column's tap feeds two roots for the top's registers nearest to it. The
+clock gates hang on one, and each gate, sized for its registers (ICGx2 to
+ICGx5, SLVT), drives them without a tree. The free registers hang on the
+other, one buffer later, which stands for the gate's delay. The tree builder
+makes the tree below each root. Six gates had their registers in two places,
+up to 200 um apart, and each far group has a copy of its gate beside it.
+Each SRAM's two clock pins get a driver of their own, placed by the SRAM row's
+edge outside the pair's channel, and fed from the register tree's buffer
+whose arrival is nearest to 40 ps, plus the driver's delay as placed, ahead
+of the registers' mean. pclk has a trunk like core_clk's, two rows above it,
+and test_clk reaches the partitions' test_clk pins through a trunk and taps
+like core_clk's, a row below, so that the lane and tx registers shift with
+the top's. Inside the partition the trees use SLVT buffers as well.
+
+On the layout of run xbar_top_final_gates, with the parasitics of the final
+layouts at the slow corner, the mux output sees 66 ps, the middle of the die
+228 ps, the column taps 336 ps and the partitions' core_clk pins 370 to 374
+ps. The partitions' own registers see 482 to 501 ps, the top's registers 444
+to 503 ps and the SRAMs 441 to 494 ps. core_clk's insertion delay is 503 ps
+against 600, and its skew over all flops and SRAMs 62.6 ps at the slow corner
+and 43.0 ps at the fast one, against 100.
+
+Before, each column had one root for gates and free registers alike, with a
+tree below each gate (runs xbar_top_final_columns and
+xbar_top_final_shift_tx). The gated registers then came about 100 ps after
+the free ones, each gate (ICGx1, RVT) and the buffer below it took about 100
+ps of the path, and the insertion delay was 690 ps with 182 ps of skew. The SRAMs' drivers first chose their taps by an estimate of their own
+delay, which spread the SRAMs over 90 ps; two more rounds by the delay as
+placed brought them within 53 ps.

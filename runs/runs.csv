@@ -23,3 +23,9 @@ xbar_port_route_grown,2026-12-20,xbar_port,route,58.8,0,16.3,0,0,3745.0,5afd113,
 xbar_port_signoff_4,2026-12-20,xbar_port,signoff,58.8,0,16.3,0,0,3745.0,5afd113,SIGNOFF PASS with --record; utilization 57.7%; IR 0.40%; 11.20 mW; clock skew 82.3 ps by sign-off
 xbar_top_final_shift_tx,2026-12-20,xbar_top,final,29.7,0,12.7,,0,,d1d45cb,as xbar_top_final_columns with the tx clock ports held low in shift; final parasitics; slow setup and fast hold; core_clk 538 to 690 ps at the registers (slow); 72284 cells
 xbar_top_signoff_3,2026-12-20,xbar_top,signoff,27.9,0,12.2,,0,8950.2,d1d45cb,SIGNOFF FAIL on ir (2.07% VDD 2.37% VSS at the SRAM clock drivers) and clocks (port skew 50.6 ps for 44.4); 27 passed; --record; 386.5 mW
+xbar_top_cts_gates_trial,2026-12-20,xbar_top,cts,,,,,,,e4a39ff,trial of ecdce59's tree on the old placement and partition views (gate copies and SRAM tap rounds not yet in); placement estimates; core_clk 566.2 ps insertion and 123.6 ps skew at the slow corner (was 729.5 and 211.6 on the same estimates); four registers behind two far clock gates 50 ps late
+xbar_port_final_slvt,2026-12-20,xbar_port,final,57.2,0,17.3,,0,,e9a686c,SLVT clock tree buffers and lane muxes; flow report on final parasitics; rx1_clk skew 54.3 ps (was 82.7); core_clk 112 to 127 ps inside the partition
+xbar_top_cts_far_trees,2026-12-20,xbar_top,cts,-24.2,-142.0,50.2,,,,e9a686c,as the trial with the new partition views and a tree under the six far clock gates; placement estimates; core_clk 596.5 ps insertion and 158.0 ps skew: three levels under each far gate; rejected for gate copies
+xbar_top_final_gate_copies,2026-12-20,xbar_top,final,68.2,0,10.4,,,,e9a686c,copies of the six far clock gates; final parasitics; slow setup and fast hold; core_clk 507.2 ps and skew 92.3 ps slow (65.4 fast); SRAMs 415 to 503 ps by the estimated driver delay
+xbar_top_final_gates,2026-12-20,xbar_top,final,33.4,0,16.8,,0,,ecdce59,as xbar_top_final_gate_copies with SRAM taps chosen again by each driver's delay as placed; final parasitics; slow setup and fast hold; core_clk 503.4 ps insertion and 62.6 ps skew slow (43.0 fast); 70186 cells
+xbar_port_signoff_5,2026-12-20,xbar_port,signoff,64.4,0,17.6,,0,3704.5,e9a686c,SIGNOFF PASS with --record on xbar_port_final_slvt; utilization 57.1%; IR 0.40%; 11.20 mW; clock skew 75.4 ps by sign-off; mutants 29 of 30 and 20 of 20

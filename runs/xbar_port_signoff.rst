@@ -165,3 +165,33 @@ and ``u_egress.line_returned[7]``, each stuck at 1). The project's clock
 report reads 82.7 ps of skew on rx1_clk at the slow corner, over the
 specification's 80 ps; sign-off's clock check, which bounds skew by its own
 rule, passes. That item stands in signoff/pending.
+
+Run 5: SLVT clock trees, SIGNOFF PASS
+-------------------------------------
+
+The partition's clock trees (tree buffers, the lane input registers' buffers
+and the lane clock muxes) are SLVT from this layout on (commit e9a686c,
+run xbar_port_final_slvt, restarted at the clock tree). The whole run, with
+``--record``, gave::
+
+    SIGNOFF PASS xbar_port: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+============================= ================= =================
+figure                        run 4             run 5
+============================= ================= =================
+cell area, utilization        3,745 um2, 57.7%  3,705 um2, 57.1%
+setup slack, slow corner      +58.8 ps          +64.4 ps
+hold slack, fast corner       +16.3 ps          +17.6 ps
+clock skew (sign-off)         82.3 ps           75.4 ps
+static IR drop                0.40%             0.40%
+power                         11.20 mW          11.20 mW
+mutants, all / control        28 of 30 / 100%   29 of 30 / 100%
+============================= ================= =================
+
+The project's clock report on this layout reads rx1_clk's skew at 54.3 ps
+(was 82.7 ps) and the longest rx insertion at 182.8 ps, within 80 and 350
+ps, so that item left signoff/pending. DRC ran on 36 of the 72 windows, and
+LVS traced metal and vias without extracting devices. One mutant survives
+(``u_ingress.returned_valid`` stuck at 1), argued equivalent by hand and not
+proved.
