@@ -59,7 +59,7 @@ TOP_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: stub-xbar_port inputs-xbar_top floorplan-xbar_top place-xbar_top cts-xbar_top route-xbar_top final-xbar_top \
-  image-xbar_top check-floorplan-xbar_top test-check-floorplan early-xbar_top ci-floorplan
+  image-xbar_top image-clock-xbar_top check-floorplan-xbar_top test-check-floorplan early-xbar_top ci-floorplan
 
 $(TOP_BUILD)/stub/xbar_port.lef $(TOP_BUILD)/stub/xbar_port.lib: doc/interface.rst $(TOP_FLOW)/partition_stub.py
 	@mkdir -p $(TOP_BUILD)/stub
@@ -182,6 +182,13 @@ image-xbar_top: $(TOP_BUILD)/placed.def
 	  $(PIN) $(OPENROAD) -no_init -exit $(TOP_FLOW)/save_image.tcl > $(TOP_BUILD)/image.log
 	@# The viewer leaves out cells under a pixel, so the picture is drawn large and then scaled.
 	convert $(TOP_BUILD)/layout_large.png -resize 800x doc/layout_top.png
+
+# The routed clock nets over the final layout
+image-clock-xbar_top: $(TOP_BUILD)/final/xbar_top.def
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$(abspath $<) TOP_INPUTS=$(TOP_INPUTS) IMAGE_CLOCK=1 \
+	  IMAGE=$(abspath $(TOP_BUILD)/layout_clock_large.png) IMAGE_WIDTH=2400 \
+	  $(PIN) $(OPENROAD) -no_init -exit $(TOP_FLOW)/save_image.tcl > $(TOP_BUILD)/image_clock.log
+	convert $(TOP_BUILD)/layout_clock_large.png -resize 800x doc/layout_top_clock.png
 
 CELL_LEFS := $(foreach vt,L R SL,--cell-lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
