@@ -1,4 +1,5 @@
-# Picture of the placed top, from its DEF
+# Picture of the top from its DEF: the placed cells, or with IMAGE_CLOCK=1 the routed
+# clock nets over the final layout
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,6 +22,14 @@ proc draw_top {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Instances/*" visible true
+  if { [info exists ::env(IMAGE_CLOCK)] && $::env(IMAGE_CLOCK) eq "1" } {
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 }
 gui::show draw_top false
