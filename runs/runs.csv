@@ -29,3 +29,4 @@ xbar_top_cts_far_trees,2026-12-20,xbar_top,cts,-24.2,-142.0,50.2,,,,e9a686c,as t
 xbar_top_final_gate_copies,2026-12-20,xbar_top,final,68.2,0,10.4,,,,e9a686c,copies of the six far clock gates; final parasitics; slow setup and fast hold; core_clk 507.2 ps and skew 92.3 ps slow (65.4 fast); SRAMs 415 to 503 ps by the estimated driver delay
 xbar_top_final_gates,2026-12-20,xbar_top,final,33.4,0,16.8,,0,,ecdce59,as xbar_top_final_gate_copies with SRAM taps chosen again by each driver's delay as placed; final parasitics; slow setup and fast hold; core_clk 503.4 ps insertion and 62.6 ps skew slow (43.0 fast); 70186 cells
 xbar_port_signoff_5,2026-12-20,xbar_port,signoff,64.4,0,17.6,,0,3704.5,e9a686c,SIGNOFF PASS with --record on xbar_port_final_slvt; utilization 57.1%; IR 0.40%; 11.20 mW; clock skew 75.4 ps by sign-off; mutants 29 of 30 and 20 of 20
+xbar_top_signoff_4,2026-12-20,xbar_top,signoff,53.4,0,16.6,,0,8693.4,ce4bc8d,SIGNOFF PASS with --record on xbar_top_final_gates; 29 passed; IR 1.81% VDD 1.88% VSS; 386.5 mW; port skew 18.2 ps

@@ -131,3 +131,48 @@ The port skew miss is the first flop of the top's chain 16, which takes
          u_registers.read_data[18]$_SDFFE_PP0P_/CLK at 0.5223, mean 0.5729; 1 of 8 port registers over
 
 Both items stand in signoff/pending.
+
+Run 4: SIGNOFF PASS
+-------------------
+
+Run 4 (``signoff run signoff/xbar_top.toml -j 10 --record``) read the layout
+of run xbar_top_final_gates (commit ecdce59: the new core_clk tree of
+runs/xbar_top_clock_tree.rst, the SRAM clock drivers outside the pairs'
+channels, and the partition views of run xbar_port_final_slvt), after the
+partition's run 5 had passed. Two ``--only`` runs on the same layout had
+shown the clocks and ir checks passing, so their rows left signoff/pending
+before this run started::
+
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+============== ======== ===================================================
+check          verdict  figure or cause
+============== ======== ===================================================
+slack          pass     +53.4 ps setup, +16.6 ps hold, func and shift
+electrical     pass     every port buffered
+placement      pass     legal, taps in place
+equiv          pass     the eight copies of clock gates included
+power          pass     386.5 mW on the workload
+ir             pass     1.81% VDD, 1.88% VSS against 2%
+clocks         pass     port skew 18.2 ps against 44.4 ps (core_clk, slow)
+drc            pass     0 on 287 of 1,431 windows
+gatesim        pass     24 runs on the synthesized and final netlists
+mutants        pass     29 of 30, 18 of 20
+coverage       pass     100% of lines, 99.6% of branches
+levels         pass     partition run 5 on the same GDS and RTL
+============== ======== ===================================================
+
+The worst drop is still at SRAM clock drivers, now by the SRAM row's edge
+outside the channel::
+
+    pass drop/VDD: 1.8131 % (at most 2), 12.7 mV at core_clk_u_input_buffer5.u_ram.u_high (171.882, 105.57)
+    pass drop/VSS: 1.8786 % (at most 2), 13.2 mV at core_clk_u_output_buffer4.u_ram.u_high (102.222, 104.76)
+
+Not judged in full: DRC ran on 287 of the 1,431 windows, LVS traced metal
+and vias without extracting devices, and timing into the SRAMs rests on
+their typical-only view. The mutants that survive are 19 (a deskew write
+position term stuck at 1), 94 and 97 (two conditions in the ingress), as in
+run 3. Sign-off's own ``clock_skew`` figure reads 114 ps; it is no bar, and
+the specification's core_clk skew over every flop and SRAM, inside the
+partitions too, is the project's clock report's 62.6 ps.
