@@ -665,6 +665,12 @@ to 503 ps and the SRAMs 441 to 494 ps. core_clk's insertion delay is 503 ps
 against 600, and its skew over all flops and SRAMs 62.6 ps at the slow corner
 and 43.0 ps at the fast one, against 100.
 
+The SRAMs come on average 20 ps ahead of the top's registers (458 ps against
+478 ps), not the plan's 50: the drivers aim at 40 ps ahead, and the tree's
+taps near an SRAM give only some arrivals. Hold into the SRAMs is met by
+repair, and sign-off's run 4 reads +16.6 ps of hold and +53.4 ps of setup
+over the whole top, the SRAMs' paths among them.
+
 Before, each column had one root for gates and free registers alike, with a
 tree below each gate (runs xbar_top_final_columns and
 xbar_top_final_shift_tx). The gated registers then came about 100 ps after
