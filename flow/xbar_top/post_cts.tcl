@@ -10,39 +10,34 @@ if { [info exists ::env(XBAR_TREE_REPAIR_TCL)] && $::env(XBAR_TREE_REPAIR_TCL) n
 }
 
 # SRAM clock pins
-# Each SRAM's two clock pins (25 fF each) get a driver of their own, fed from the register
-# tree's net nearest to it whose arrival is about 40 ps, plus the driver's delay, ahead
-# of the registers' mean. That covers most of the SRAMs' 50 ps of hold and keeps them
-# inside core_clk's 100 ps of skew; repair meets the rest of the hold.
+# The plan taps the SRAMs about 50 ps ahead of the registers, which covers their 50 ps
+# of hold and gives the read path that much more. Each column's tap feeds a root of
+# its own for the eight SRAMs nearest to it, ahead of the register roots, and each
+# SRAM's two clock pins (25 fF each) get a driver of their own fed from that root.
+# Taps chosen from the register tree came on average only 20 ps ahead (top sign-off
+# run 4), since near some SRAMs the tree has only late buffers.
 set block [ord::get_db_block]
-set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set driver_delay 90.0
-set leaf_sum 0.0
-set leaf_count 0
-foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
-  set clocks [get_property $pin clocks]
-  if { [llength $clocks] > 0 && [lsearch [lmap clock $clocks { get_property $clock name }] core_clk] >= 0 } {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival ne "" && $arrival ne "INF" } {
-      set leaf_sum [expr { $leaf_sum + $arrival }]
-      incr leaf_count
-    }
+set db [ord::get_db]
+set driver_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set sram_roots {}
+foreach inst [$block getInsts] {
+  if { [regexp {^core_clk_column[0-9]+$} [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    set index [llength $sram_roots]
+    set root [odb::dbInst_create $block $root_master core_clk_srams$index]
+    set net [odb::dbNet_create $block core_clk_srams${index}_out]
+    $net setSigType CLOCK
+    [$root findITerm A] connect [[$inst findITerm Y] getNet]
+    [$root findITerm Y] connect $net
+    $root setLocation [expr { $x + [ord::microns_to_dbu 6.0] }] [expr { $y - [ord::microns_to_dbu 1.08] }]
+    $root setPlacementStatus PLACED
+    $root setDoNotTouch 1
+    lappend sram_roots [list $x $net]
   }
 }
-set sram_lead 40.0
-set pin_target [expr { $leaf_sum / $leaf_count - $sram_lead }]
-set target [expr { $pin_target - $driver_delay }]
-puts [format "SRAM clock drivers' target: %.1f ps, %.0f ps and a driver ahead of the mean of %d registers" \
-  $target $sram_lead $leaf_count]
-
-# Only buffers of the register tree ahead of the clock gates are candidates.
-set taps {}
-foreach inst [$block getInsts] {
-  if { [regexp {^(clkbuf_.*_core_clk_(registers|gates)[0-9]+_out|core_clk_(registers|gates)[0-9]+)$} [$inst getName]] } {
-    set output [$inst findITerm Y]
-    lassign [$output getAvgXY] found x y
-    lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
-  }
+if { [llength $sram_roots] != 4 } {
+  utl::error FLW 3 "expected four column taps for the SRAM roots, found [llength $sram_roots]"
 }
 
 array unset sram_pins
@@ -57,27 +52,16 @@ foreach name [lsort [array names sram_pins]] {
     set px [expr { $px + $x / [llength $sram_pins($name)] }]
     set py [expr { $py + $y / [llength $sram_pins($name)] }]
   }
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap output arrival x y
-    set distance [ord::dbu_to_microns [expr { abs($x - $px) + abs($y - $py) }]]
-    if { $distance > 80.0 } {
-      continue
+  set nearest ""
+  foreach root $sram_roots {
+    if { $nearest eq "" || abs([lindex $root 0] - $px) < abs([lindex $nearest 0] - $px) } {
+      set nearest $root
     }
-    set cost [expr { abs($arrival - $target) + 0.2 * $distance }]
-    if { $cost < $best_cost } {
-      set best $output
-      set best_cost $cost
-    }
-  }
-  if { $best eq "" } {
-    utl::error FLW 3 "no register tree buffer within 80 um of $name"
   }
   set driver [odb::dbInst_create $block $driver_master core_clk_$name]
   set net [odb::dbNet_create $block core_clk_${name}_out]
   $net setSigType CLOCK
-  [$driver findITerm A] connect [$best getNet]
+  [$driver findITerm A] connect [lindex $nearest 1]
   [$driver findITerm Y] connect $net
   foreach iterm $sram_pins($name) {
     $iterm connect $net
@@ -99,60 +83,31 @@ foreach name [lsort [array names sram_pins]] {
 detailed_placement
 estimate_parasitics -placement
 
-# Each driver's own delay differs with its wire and load, which spread the SRAMs' arrivals
-# over 90 ps in the first layout that had this tree. Two rounds take each driver's delay
-# as it now stands and choose its tap again.
-proc tap_list {} {
-  set taps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [regexp {^(clkbuf_.*_core_clk_(registers|gates)[0-9]+_out|core_clk_(registers|gates)[0-9]+)$} [$inst getName]] } {
-      set output [$inst findITerm Y]
-      lassign [$output getAvgXY] found x y
-      lappend taps [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
+# The SRAMs' lead on the registers, as the estimates give it
+set sum 0.0
+set count 0
+foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] > 0 && [lsearch [lmap clock $clocks { get_property $clock name }] core_clk] >= 0 } {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" && $arrival ne "INF" } {
+      set sum [expr { $sum + $arrival }]
+      incr count
     }
   }
-  return $taps
 }
-for { set round 1 } { $round <= 2 } { incr round } {
-  set taps [tap_list]
-  set moved 0
-  set worst 0.0
-  foreach name [lsort [array names sram_pins]] {
-    set driver [$block findInst core_clk_$name]
-    set input [$driver findITerm A]
-    lassign [$input getAvgXY] found px py
-    set pin_arrival 0.0
-    foreach iterm $sram_pins($name) {
-      set pin_arrival [expr { max($pin_arrival, [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]) }]
-    }
-    set delay [expr { $pin_arrival - [get_property [get_pins core_clk_$name/A] arrival_max_rise] }]
-    set worst [expr { max($worst, abs($pin_arrival - $pin_target)) }]
-    set best ""
-    set best_cost 1e9
-    foreach tap $taps {
-      lassign $tap output arrival x y
-      set distance [ord::dbu_to_microns [expr { abs($x - $px) + abs($y - $py) }]]
-      if { $distance > 80.0 } {
-        continue
-      }
-      set cost [expr { abs($arrival + $delay - $pin_target) + 0.2 * $distance }]
-      if { $cost < $best_cost } {
-        set best $output
-        set best_cost $cost
-      }
-    }
-    if { $best ne "" && [$best getNet] ne [$input getNet] } {
-      $driver setDoNotTouch 0
-      $input disconnect
-      $input connect [$best getNet]
-      $driver setDoNotTouch 1
-      incr moved
-    }
+set mean [expr { $sum / $count }]
+set earliest 1e9
+set latest -1e9
+foreach name [array names sram_pins] {
+  foreach iterm $sram_pins($name) {
+    set arrival [get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+    set earliest [expr { min($earliest, $arrival) }]
+    set latest [expr { max($latest, $arrival) }]
   }
-  estimate_parasitics -placement
-  puts [format "SRAM clock drivers, round %d: furthest %.1f ps from the target of %.1f ps; %d moved to another tap" \
-    $round $worst $pin_target $moved]
 }
+puts [format "SRAM clock pins: %.1f to %.1f ps, %.1f to %.1f ps ahead of the mean of %d registers (%.1f ps)" \
+  $earliest $latest [expr { $mean - $latest }] [expr { $mean - $earliest }] $count $mean]
 
 # Repair in both modes
 source $::env(XBAR_MODES_TCL)
