@@ -649,32 +649,36 @@ ICGx5, SLVT), drives them without a tree. The free registers hang on the
 other, one buffer later, which stands for the gate's delay. The tree builder
 makes the tree below each root. Six gates had their registers in two places,
 up to 200 um apart, and each far group has a copy of its gate beside it.
-Each SRAM's two clock pins get a driver of their own, placed by the SRAM row's
-edge outside the pair's channel, and fed from the register tree's buffer
-whose arrival is nearest to 40 ps, plus the driver's delay as placed, ahead
-of the registers' mean. pclk has a trunk like core_clk's, two rows above it,
-and test_clk reaches the partitions' test_clk pins through a trunk and taps
-like core_clk's, a row below, so that the lane and tx registers shift with
-the top's. Inside the partition the trees use SLVT buffers as well.
+Each column's tap also feeds a root for its eight SRAMs, ahead of the
+register roots, and each SRAM's two clock pins get a driver of their own fed
+from it, placed by the SRAM row's edge outside the pair's channel. pclk has a
+trunk like core_clk's, two rows above it, and test_clk reaches the
+partitions' test_clk pins through a trunk and taps like core_clk's, a row
+below, so that the lane and tx registers shift with the top's. Inside the
+partition the trees use SLVT buffers as well.
 
-On the layout of run xbar_top_final_gates, with the parasitics of the final
-layouts at the slow corner, the mux output sees 66 ps, the middle of the die
-228 ps, the column taps 336 ps and the partitions' core_clk pins 370 to 374
-ps. The partitions' own registers see 482 to 501 ps, the top's registers 444
-to 503 ps and the SRAMs 441 to 494 ps. core_clk's insertion delay is 503 ps
-against 600, and its skew over all flops and SRAMs 62.6 ps at the slow corner
-and 43.0 ps at the fast one, against 100.
+On the layout of run xbar_top_final_sram_roots, with the parasitics of the
+final layouts at the slow corner, the mux output sees 66 ps, the middle of
+the die 226 ps, the column taps 339 to 341 ps and the partitions' core_clk
+pins 375 to 380 ps. The partitions' own registers see 487 to 507 ps, the
+top's registers 442 to 505 ps and the SRAMs 434 to 455 ps. core_clk's
+insertion delay is 507 ps against 600, and its skew over all flops and SRAMs
+73.3 ps at the slow corner and 51.4 ps at the fast one, against 100.
 
-The SRAMs come on average 20 ps ahead of the top's registers (458 ps against
-478 ps), not the plan's 50: the drivers aim at 40 ps ahead, and the tree's
-taps near an SRAM give only some arrivals. Hold into the SRAMs is met by
-repair, and sign-off's run 4 reads +16.6 ps of hold and +53.4 ps of setup
-over the whole top, the SRAMs' paths among them.
+Every SRAM comes 23 to 45 ps ahead of the top's registers' mean (479 ps),
+34 ps on average, against the plan's 50: a root one buffer ahead of the
+register roots gives that much. A root on the H's halves, one buffer further
+ahead, would by the same stage delays put the SRAMs about 105 ps before the
+latest registers, over the skew limit; that was estimated, not built. Hold
+into the SRAMs is met by repair.
 
 Before, each column had one root for gates and free registers alike, with a
 tree below each gate (runs xbar_top_final_columns and
 xbar_top_final_shift_tx). The gated registers then came about 100 ps after
 the free ones, each gate (ICGx1, RVT) and the buffer below it took about 100
-ps of the path, and the insertion delay was 690 ps with 182 ps of skew. The SRAMs' drivers first chose their taps by an estimate of their own
-delay, which spread the SRAMs over 90 ps; two more rounds by the delay as
-placed brought them within 53 ps.
+ps of the path, and the insertion delay was 690 ps with 182 ps of skew.
+Until run xbar_top_final_sram_roots the SRAMs' drivers took taps in the
+register tree. Chosen by an estimate of the drivers' delay, these spread the
+SRAMs over 90 ps (run xbar_top_final_gate_copies); chosen again by the delay
+as placed, over 53 ps, but on average only 20 ps ahead of the registers and
+two of them after the mean (run xbar_top_final_gates).

@@ -30,3 +30,5 @@ xbar_top_final_gate_copies,2026-12-20,xbar_top,final,68.2,0,10.4,,,,e9a686c,copi
 xbar_top_final_gates,2026-12-20,xbar_top,final,33.4,0,16.8,,0,,ecdce59,as xbar_top_final_gate_copies with SRAM taps chosen again by each driver's delay as placed; final parasitics; slow setup and fast hold; core_clk 503.4 ps insertion and 62.6 ps skew slow (43.0 fast); 70186 cells
 xbar_port_signoff_5,2026-12-20,xbar_port,signoff,64.4,0,17.6,,0,3704.5,e9a686c,SIGNOFF PASS with --record on xbar_port_final_slvt; utilization 57.1%; IR 0.40%; 11.20 mW; clock skew 75.4 ps by sign-off; mutants 29 of 30 and 20 of 20
 xbar_top_signoff_4,2026-12-20,xbar_top,signoff,53.4,0,16.6,,0,8693.4,ce4bc8d,SIGNOFF PASS with --record on xbar_top_final_gates; 29 passed; IR 1.81% VDD 1.88% VSS; 386.5 mW; port skew 18.2 ps
+xbar_top_final_sram_roots,2026-12-20,xbar_top,final,45.3,0,18.8,,0,,89ede64,SRAM drivers fed from a root of their own at each column tap; final parasitics; slow setup and fast hold; core_clk 506.8 ps insertion and 73.3 ps skew slow (51.4 fast); SRAMs 23 to 45 ps ahead of the registers' mean; 71210 cells
+xbar_top_signoff_5,2026-12-20,xbar_top,signoff,71.7,0,17.0,,0,8691.5,89ede64,SIGNOFF PASS with --record on xbar_top_final_sram_roots; 29 passed; IR 1.80% VDD 1.93% VSS; 386.1 mW; port skew 13.8 ps; 73274 placed cells

@@ -2,9 +2,12 @@ core_clk tree within its limits, and rx1_clk's skew
 ===================================================
 
 These runs took core_clk from 690 ps of insertion and 182 ps of skew (run
-xbar_top_final_shift_tx) to 503 ps and 63 ps, against limits of 600 and 100
-ps, and rx1_clk's skew inside the partition from 82.7 ps to 54.3 ps, against
-80. Each layout run used eight threads. Figures marked "estimate" come from
+xbar_top_final_shift_tx) to 503 ps and 63 ps (run xbar_top_final_gates), and
+with every SRAM clocked ahead of the registers from a root of its own, to
+507 ps and 73 ps (run xbar_top_final_sram_roots), against limits of 600 and
+100 ps, and rx1_clk's skew inside the partition from 82.7 ps to 54.3 ps,
+against 80. Each top layout run used eight threads; the partition's run used
+four from its clock tree on, after a placement on eight. Figures marked "estimate" come from
 the project's clock report (``scripts/clock_sinks.tcl`` and
 ``scripts/clock_report.py``, as ``make report-clocks`` runs them) on the
 clock tree stage's database with parasitics estimated from placement; the
@@ -54,6 +57,8 @@ xbar_top_cts_far_trees       a tree under each of the six gates whose registers 
 xbar_top_final_gate_copies   a copy of each such gate beside its far group instead   507.2         92.3
 xbar_top_final_gates         each SRAM driver's tap chosen again, twice, by its      503.4         62.6
                              delay as placed                                         (fast 349.3)  (fast 43.0)
+xbar_top_final_sram_roots    the SRAMs' drivers fed from a root of their own at      506.8         73.3
+                             each column tap, ahead of the register roots            (fast 355.5)  (fast 51.4)
 ============================ ======================================================= ============= ===========
 
 The trial ran on the old placement and partition views from the clock tree
@@ -68,13 +73,23 @@ groups: the drivers' taps had been chosen by one estimated driver delay for
 all. Choosing each tap again by the driver's delay as placed put them at 441
 to 494 ps, and the skew fell from 92.3 to 62.6 ps.
 
-xbar_top_final_gates is the layout that the top's sign-off run 4 reads. Its
-flow report reads setup +33.4 ps at the slow corner and hold +16.8 ps at the
-fast one (70,186 cells, router 0 violations). The mux output arrives at 66
-ps, the middle of the die at 228 ps, the column taps at 336 ps, the
-partitions' core_clk pins at 370 to 374 ps, the partitions' registers at 482
-to 501 ps, the top's registers at 444 to 503 ps and the SRAMs at 441 to 494
-ps.
+xbar_top_final_gates is the layout that the top's sign-off run 4 read
+(SIGNOFF PASS). Its flow report reads setup +33.4 ps at the slow corner and
+hold +16.8 ps at the fast one (70,186 cells, router 0 violations). The SRAMs
+there came on average only 20 ps ahead of the registers' mean of 478 ps, and
+two came after it, against the plan's lead of about 50 ps: near some SRAMs
+the register tree has only late buffers.
+
+In xbar_top_final_sram_roots each column's tap feeds a BUFx16f root for its
+eight SRAMs, one buffer ahead of the register roots. Every SRAM then comes
+23 to 45 ps (mean 34 ps) ahead of the registers' mean of 479 ps. Its flow
+report reads setup +45.3 ps slow and hold +18.8 ps fast (71,210 cells,
+router 0 violations), flat timing in func +52.4 ps setup and +17.3 ps hold.
+The mux output arrives at 66 ps, the middle of the die at 226 ps, the column
+taps at 339 to 341 ps, the partitions' core_clk pins at 375 to 380 ps, the
+partitions' registers at 487 to 507 ps, the top's registers at 442 to 505 ps
+and the SRAMs at 434 to 455 ps. This is the layout that the top's sign-off
+run 5 reads.
 
 With the partition's SLVT tree, its own core_clk arrivals fell from 133 to
 150 ps to 112 to 127 ps, its flow report on the final layout reads setup

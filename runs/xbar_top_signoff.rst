@@ -176,3 +176,39 @@ position term stuck at 1), 94 and 97 (two conditions in the ingress), as in
 run 3. Sign-off's own ``clock_skew`` figure reads 114 ps; it is no bar, and
 the specification's core_clk skew over every flop and SRAM, inside the
 partitions too, is the project's clock report's 62.6 ps.
+
+Run 5: SIGNOFF PASS on the layout with SRAM clock roots
+-------------------------------------------------------
+
+In run 4's layout the SRAMs came on average only 20 ps ahead of the
+registers' mean, against the plan's lead of about 50 ps. Each column's tap
+now feeds a root of its own for its eight SRAMs (commit 89ede64, run
+xbar_top_final_sram_roots), and run 5 (``signoff run signoff/xbar_top.toml
+-j 10 --record``) read that layout::
+
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+============== ================================== ==================================
+check          run 4 (xbar_top_final_gates)       run 5 (xbar_top_final_sram_roots)
+============== ================================== ==================================
+slack          +53.4 ps setup, +16.6 ps hold      +71.7 ps setup, +17.0 ps hold
+ir             1.81% VDD, 1.88% VSS               1.80% VDD, 1.93% VSS
+clocks         port skew 18.2 ps (limit 44.4)     port skew 13.8 ps (limit 44.4)
+power          386.5 mW                           386.1 mW
+placed cells   72,250                             73,274
+drc            0 on 287 of 1,431 windows          0 on 287 of 1,431 windows
+mutants        29 of 30, 18 of 20                 29 of 30, 18 of 20
+coverage       100% of lines, 99.6% of branches   100% of lines, 99.6% of branches
+============== ================================== ==================================
+
+The worst drop stays at the SRAM clock drivers by the SRAM rows' edges::
+
+    pass drop/VDD: 1.7983 % (at most 2), 12.6 mV at core_clk_u_input_buffer5.u_ram.u_high (171.882, 105.57)
+    pass drop/VSS: 1.9259 % (at most 2), 13.5 mV at core_clk_u_output_buffer4.u_ram.u_high (102.222, 104.76)
+
+The same three mutants survive as in runs 3 and 4. DRC ran on 287 of the
+1,431 windows, LVS traced metal and vias without extracting devices, and
+timing into the SRAMs rests on their typical-only view. Sign-off's own
+``clock_skew`` figure reads 118 ps; the project's clock report gives the
+specification's measure, 73.3 ps at the slow corner.

@@ -14,8 +14,8 @@ if { [info exists ::env(XBAR_TREE_REPAIR_TCL)] && $::env(XBAR_TREE_REPAIR_TCL) n
 # of hold and gives the read path that much more. Each column's tap feeds a root of
 # its own for the eight SRAMs nearest to it, ahead of the register roots, and each
 # SRAM's two clock pins (25 fF each) get a driver of their own fed from that root.
-# Taps chosen from the register tree came on average only 20 ps ahead (top sign-off
-# run 4), since near some SRAMs the tree has only late buffers.
+# Taps chosen from the register tree came on average only 20 ps ahead (run
+# xbar_top_final_gates), since near some SRAMs the tree has only late buffers.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set driver_master [$db findMaster BUFx12f_ASAP7_75t_L]
