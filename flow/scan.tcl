@@ -120,41 +120,67 @@ proc scan::clock_root {net} {
     }
 }
 
-# Serpentine order by rows, so that each link is short
-proc scan::by_place {flops} {
-    set keyed {}
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / 1080}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
-    }
-    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-}
-
-# Serpentine order by rows that starts at the west end of the lowest row or,
-# with back set, runs from the highest row down and ends at the west end of
-# the lowest one
-proc scan::by_place_west {flops {back 0}} {
-    set keyed {}
+# Serpentine order of {x y item} triples by bands of the given height: the
+# lowest band runs east, the next west and so on. With back set the order is
+# reversed, so that it ends at the west end of the lowest band.
+proc scan::serpentine {triples band {back 0}} {
     set lowest ""
-    foreach inst $flops {
-        set row [expr {[lindex [$inst getLocation] 1] / 1080}]
+    foreach triple $triples {
+        set row [expr {[lindex $triple 1] / $band}]
         if {$lowest eq "" || $row < $lowest} {
             set lowest $row
         }
     }
-    foreach inst $flops {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / 1080}]
+    set keyed {}
+    foreach triple $triples {
+        lassign $triple x y item
+        set row [expr {[lindex $triple 1] / $band}]
         set eastward [expr {($row - $lowest) % 2 == 0}]
-        if {$back} {
-            set eastward [expr {!$eastward}]
-        }
-        lappend keyed [list $row [expr {$eastward ? $x : -$x}] $inst]
+        lappend keyed [list $row [expr {$eastward ? $x : -$x}] $item]
     }
-    set order [lsort -integer -index 0 {*}[expr {$back ? "-decreasing" : ""}] [lsort -integer -index 1 $keyed]]
-    return [lmap item $order { lindex $item 2 }]
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    return [expr {$back ? [lreverse $order] : $order}]
+}
+
+# Flops by clock branch, then by place
+# The branch is the net on a flop's clock pin: a clock gate's output or a leaf
+# of the tree. Within one branch a link shares the whole clock path, so the
+# timer's derates cancel on it and it needs no hold buffer. The branches follow
+# each other in serpentine order of their centres, by bands of 10 um, and the
+# flops of a branch go along the band in the direction of travel.
+proc scan::by_branch {flops {back 0}} {
+    set band [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set branches {}
+    foreach inst $flops {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centres {}
+    dict for {name members} $branches {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set count [llength $members]
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $name]
+    }
+    set lowest [tcl::mathfunc::min {*}[lmap centre $centres { expr {[lindex $centre 1] / $band} }]]
+    set rows {}
+    foreach centre $centres {
+        dict set rows [lindex $centre 2] [expr {[lindex $centre 1] / $band}]
+    }
+    set order {}
+    foreach name [scan::serpentine $centres $band] {
+        set row [dict get $rows $name]
+        set members [lsort -integer -index 0 [lmap inst [dict get $branches $name] { list [lindex [$inst getLocation] 0] $inst }]]
+        if {($row - $lowest) % 2} {
+            set members [lreverse $members]
+        }
+        lappend order {*}[lmap member $members { lindex $member 1 }]
+    }
+    return [expr {$back ? [lreverse $order] : $order}]
 }
 
 # A synchronizer's stages follow each other, so that the first stage feeds
@@ -225,12 +251,12 @@ proc scan::stitch {chains home_domain lockup_master {first 0} {fold 0}} {
         if {$domain eq $home_domain} {
             continue
         }
-        set flops [scan::with_stages_together [scan::by_place [dict get $domains $domain]]]
+        set flops [scan::with_stages_together [scan::by_branch [dict get $domains $domain]]]
         set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
         lset members $chain [concat [lindex $members $chain] [list $flops]]
         lset lengths $chain [expr {[lindex $lengths $chain] + [llength $flops]}]
     }
-    set rest [scan::with_stages_together [scan::by_place [dict get $domains $home_domain]]]
+    set rest [scan::with_stages_together [scan::by_branch [dict get $domains $home_domain]]]
     set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $rest]}]
     for {set chain 0} {$chain < $chains} {incr chain} {
         if {$chain == $chains - 1} {
@@ -246,8 +272,8 @@ proc scan::stitch {chains home_domain lockup_master {first 0} {fold 0}} {
         set lead [lrange $own 0 $head-1]
         set tail [lrange $own $head end]
         if {$fold} {
-            set lead [scan::with_stages_together [scan::by_place_west $lead]]
-            set tail [scan::with_stages_together [scan::by_place_west $tail 1]]
+            set lead [scan::with_stages_together [scan::by_branch $lead]]
+            set tail [scan::with_stages_together [scan::by_branch $tail 1]]
         }
         lset members $chain [concat [list $lead] $others [list $tail]]
         set rest [lrange $rest $share end]

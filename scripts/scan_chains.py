@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Traces every scan chain of a stitched gate-level netlist from scan_in to scan_out.
-
-The netlist may be hierarchical (the top with the partition's netlist beside
-it). Each chain's scan flops, lockup flops and inversions are counted, so the
-flush testbench knows what each scan_out must show. Where the stitching log
-is given, the flop counts and the lockup total that it printed must agree
-with the trace.
-"""
+"""Traces every scan chain of a stitched gate-level netlist from scan_in to scan_out."""
 
 import argparse
 import re
@@ -271,6 +264,26 @@ def trace(netlist, chain, ports):
         net = netlist.find(output)
 
 
+def enabled_nets(netlist, start):
+    """Nets that scan_en reaches through buffers, and through inverters an even number of times."""
+    reached = {}
+    pending = [(netlist.find(start), 0)]
+    while pending:
+        net, inverted = pending.pop()
+        if reached.get(net, -1) == inverted:
+            continue
+        if net in reached:
+            fail(f"scan_en reaches net {net} both inverted and not")
+        reached[net] = inverted
+        for index, pin in netlist.loads.get(net, []):
+            master = netlist.cells[index][0]
+            if pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                output = netlist.cells[index][2].get("Y")
+                if output:
+                    pending.append((netlist.find(output), inverted ^ (1 if INVERTER.match(master) else 0)))
+    return {net for net, inverted in reached.items() if not inverted}
+
+
 def stitched_counts(path):
     counts = {}
     try:
@@ -311,6 +324,19 @@ def main():
 
     # Lengths that the stitching printed
     mismatches = []
+
+    # Every scan flop lies on a chain and takes SI whenever scan_en is high
+    enabled = enabled_nets(netlist, "scan_en")
+    chained = {name for _, elements, _, _, _ in results for kind, name, _ in elements if kind == "flop"}
+    scan_flops = 0
+    for master, name, pins in netlist.cells:
+        if not SCAN_FLOP.match(master):
+            continue
+        scan_flops += 1
+        if name not in chained:
+            mismatches.append(f"{name} is on no chain")
+        if "SE" not in pins or netlist.find(pins["SE"]) not in enabled:
+            mismatches.append(f"{name}: SE does not follow scan_en")
     for item in arguments.stitch_log:
         offset, _, path = item.rpartition("=")
         counts, lockups = stitched_counts(path)
@@ -343,6 +369,7 @@ def main():
     for chain, elements, flops, lockups, inverting in results:
         print(f"scan_chains: chain {chain}: {flops} flops, {lockups} lockup flops, "
               f"{'inverting' if inverting else 'not inverting'}")
+    print(f"scan_chains: {scan_flops} scan flops, {len(chained)} of them on a chain")
     if mismatches:
         fail("; ".join(mismatches))
 

@@ -37,3 +37,29 @@ set_input_delay {*}$shift_edge -max 3000 $shift_inputs
 set_input_delay {*}$shift_edge -min 0 $shift_inputs
 set_output_delay {*}$shift_edge -max 3000 $shift_outputs
 set_output_delay {*}$shift_edge -min 0 $shift_outputs
+
+# Crossings while shifting
+# The func crossings (Gray pointers into their synchronizers, FIFO entries and
+# words read across, resets into their synchronizers) also run here, between
+# registers on the core_clk pin and registers on the test_clk pin. The top
+# feeds the two pins through trunks that share no buffer, and the timer's
+# on-chip variation on both trunks is more than these paths hold. With
+# scan_en high every scan flop takes SI, so no D input is captured while
+# shifting, and the hold check on D is cut as in func. Chain links stay timed.
+set_false_path -hold -from [get_cells g_rx*.u_lane.write_pointer*] -to [get_pins u_deskew.g_lane*.u_pointer_sync/stage1*/D] \
+    -comment "Gray pointer into a synchronizer, D unused while scan_en is high"
+set_false_path -hold -from [get_cells u_tx_fifo.write_gray*] -to [get_pins u_tx_fifo.u_write_pointer_sync/stage1*/D] \
+    -comment "Gray pointer into a synchronizer, D unused while scan_en is high"
+set_false_path -hold -from [get_cells u_tx_fifo.read_gray*] -to [get_pins u_tx_fifo.u_read_pointer_sync/stage1*/D] \
+    -comment "Gray pointer into a synchronizer, D unused while scan_en is high"
+set data_pins [get_pins */D]
+set_false_path -hold -from [get_cells g_rx*.u_lane.entries*] -to $data_pins \
+    -comment "FIFO entry read across, D unused while scan_en is high"
+set_false_path -hold -from [get_cells u_tx_fifo.words*] -to $data_pins \
+    -comment "FIFO word read across, D unused while scan_en is high"
+set_false_path -hold -from [get_ports rx_rst_n] -to [get_pins {u_rx_reset_core/stage1*/D g_rx*.u_rx_reset/stage1*/D}] \
+    -comment "asynchronous reset into its synchronizers, D unused while scan_en is high"
+set_false_path -hold -from [get_ports tx_rst_n] -to [get_pins {u_tx_reset_core/stage1*/D u_tx_reset_tx/stage1*/D}] \
+    -comment "asynchronous reset into its synchronizers, D unused while scan_en is high"
+set_false_path -hold -from [get_cells core_reset_n*] -to [get_pins {g_rx*.u_core_reset/stage1*/D u_core_reset_tx/stage1*/D}] \
+    -comment "core reset into the lane and tx synchronizers, D unused while scan_en is high"

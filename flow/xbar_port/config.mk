@@ -1,6 +1,4 @@
 # Port partition layout settings
-# XBAR_INPUTS holds the netlist, the constraints and the scripts below as the
-# flow last took them; the make include fills it.
 
 export DESIGN_NAME = xbar_port
 export DESIGN_NICKNAME = xbar_port

@@ -103,6 +103,12 @@ foreach iterm $loads {
 [$buffer findITerm Y] connect $test_clock
 $buffer setDoNotTouch 1
 
+# Scan chains
+# They are stitched once every flop hangs on its leaf of the tree, so that each
+# chain keeps the flops of one clock branch together.
+source $::env(XBAR_SCAN_TCL)
+scan::stitch 2 core_clk DFFLQNx1_ASAP7_75t_L
+
 global_connect
 detailed_placement
 

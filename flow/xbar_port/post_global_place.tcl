@@ -1,7 +1,4 @@
-# Scan chains by place, then the lane registers beside their pins
-source $::env(XBAR_SCAN_TCL)
-scan::stitch 2 core_clk DFFLQNx1_ASAP7_75t_L
-
+# Lane registers beside their pins
 set block [ord::get_db_block]
 
 # The register behind an input port, or in front of an output port, past the

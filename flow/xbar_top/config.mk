@@ -1,6 +1,4 @@
-# Slice top: settings of the layout flow, by stage
-# TOP_INPUTS holds the netlist, constraints, partition views and floorplan files that the
-# make include copies in when their content changes.
+# Slice top layout settings
 
 export DESIGN_NAME     = xbar_top
 export DESIGN_NICKNAME = xbar_top
@@ -31,10 +29,9 @@ export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export PDN_TCL             = $(TOP_INPUTS)/pdn.tcl
 
-# Scan: flops swapped after the floorplan, chains stitched after global placement
+# Scan: flops swapped after the floorplan, chains stitched after the clock tree
 export XBAR_SCAN_TCL         = $(TOP_INPUTS)/scan.tcl
 export POST_FLOORPLAN_TCL    = $(TOP_INPUTS)/post_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_INPUTS)/post_global_place.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_INPUTS)/layer_rc.tcl

@@ -18,4 +18,19 @@ read_sdc -mode shift $::env(TOP_SHIFT_SDC)
 # clock in shift, and hold repair cannot meet that check. Sign-off's timer
 # finds no such path, so the cut stands here and not in the constraints.
 set_false_path -from [get_ports {core_clk pclk}]
+
+# Hold target while shifting
+# A chain's link between two flops of one clock branch shares the whole clock
+# path and holds by about 21 ps at the fast corner, just over the repair's hold
+# margin of 20 ps, which is there for the estimates of func paths. So that such
+# links get no buffer, the repair counts test_clk's hold uncertainty as 0 and
+# aims at 12 ps on paths that only shift has. Sign-off keeps the 8 ps of the
+# constraints.
+set_clock_uncertainty -hold 0 [get_clocks test_clk]
 set_mode func
+
+# The repair's own way with ends that meet the hold margin, where the make
+# include names a hook for it
+if { [info exists ::env(XBAR_HOLD_REPAIR_TCL)] && $::env(XBAR_HOLD_REPAIR_TCL) ne "" } {
+  source $::env(XBAR_HOLD_REPAIR_TCL)
+}

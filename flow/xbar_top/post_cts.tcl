@@ -80,6 +80,15 @@ foreach name [lsort [array names sram_pins]] {
   $driver setPlacementStatus PLACED
   $driver setDoNotTouch 1
 }
+# Scan chains
+# The top's chains take scan bits 16 to 19, after the partitions' bits 0 to 15.
+# They are stitched once every flop hangs on its clock gate or leaf, so that each
+# chain keeps the flops of one clock branch together. core_clk's flops are the
+# home domain, named by the test mux output behind the trunk.
+source $::env(XBAR_SCAN_TCL)
+set home [scan::clock_root [[[$block findInst u_port0] findITerm core_clk] getNet]]
+scan::stitch 4 [$home getName] DFFLQNx1_ASAP7_75t_L 16 1
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,4 @@
-# Clock tree of core_clk: a trunk from the test mux to the die centre, equal taps to the
-# partitions' core_clk pins, and at each column a register tree that the tree builder makes.
-# The SRAMs' clock pins are taken off here and tapped from the register trees afterwards.
+# Hand-built clock trunks and taps ahead of the tree builder
 
 # Clock wires are priced as M5, on which the tree's trunks are routed; the platform's
 # clock value is nearer M2's.
@@ -196,7 +194,39 @@ foreach inst [$block getInsts] {
 if { [llength $test_pins] != 8 } {
   utl::error FLW 4 "expected eight partition test_clk pins, found [llength $test_pins]"
 }
-set feed $test_clk
+
+# Test trunk's start
+# While shifting, core_clk's trunk starts behind the test mux, and test_clk reached the
+# partitions' test_clk pins up to 45 ps (slow) and 27 ps (fast) before core_clk reached
+# their core_clk pins, the mux's own delay. The test trunk therefore starts with a copy
+# of the mux, wired as the mux is while shifting so that it passes test_clk, which
+# tracks the mux at every corner. The two trunks share no buffer, and the partition's
+# shift constraints budget their difference and its on-chip variation.
+set mux_inst [$block findInst u_core_clock_mux/_03_]
+set copy [odb::dbInst_create $block [$mux_inst getMaster] test_clk_mux_copy]
+set high [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_R] test_clk_mux_copy_high]
+set low [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] test_clk_mux_copy_low]
+set high_net [odb::dbNet_create $block test_clk_mux_copy_high_out]
+set low_net [odb::dbNet_create $block test_clk_mux_copy_low_out]
+[$high findITerm H] connect $high_net
+[$low findITerm L] connect $low_net
+foreach pin {A1 B2 C2} {
+  [$copy findITerm $pin] connect $low_net
+}
+[$copy findITerm B1] connect $high_net
+foreach pin {A2 C1} {
+  [$copy findITerm $pin] connect $test_clk
+}
+set feed [odb::dbNet_create $block test_clk_mux_copy_out]
+$feed setSigType CLOCK
+[$copy findITerm Y] connect $feed
+foreach inst [list $copy $high $low] offset {0 -1.08 1.08} {
+  $inst setLocation [ord::microns_to_dbu [expr { $mux_x + 2.0 + ($offset eq "0" ? 0 : 1.0) }]] \
+    [ord::microns_to_dbu [expr { $mux_y - 1.08 + $offset }]]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+}
+
 set index 0
 foreach point $points {
   lassign $point x y
@@ -307,6 +337,7 @@ foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $root
 }
+# The SRAMs' clock pins stay off the tree builder's nets and get roots of their own after it
 foreach iterm $::sram_clock_pins {
   $iterm disconnect
 }
