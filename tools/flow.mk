@@ -1,33 +1,4 @@
-# Synthesis of both levels, and the partition's layout through placement
-#
-# Variables (set on make's command line):
-#   BUILD        build folder, from the Makefile
-#   THREADS      threads each tool may use
-#   CPUS         cores that every job here is pinned to
-#   PNR_EXE      place-and-route program that the flow runs as OPENROAD_EXE
-#   PORT_DIR     partition build folder, $(BUILD)/xbar_port
-#   TOP_DIR      top build folder, $(BUILD)/xbar_top
-#   PORT_FILES   partition RTL, from designs/xbar_port.json
-#   TOP_FILES    top RTL, from design.json
-#   LIB_SS       slow-corner Liberty of the three thresholds, as synthesis reads them
-#
-# Targets:
-#   synth-xbar_port    partition netlist, $(PORT_DIR)/synth/xbar_port.v
-#   synth-xbar_top     top netlist with the partition as a black box, $(TOP_DIR)/synth/xbar_top.v
-#   floorplan-xbar_port  outline and pin script from the partition netlist
-#   place-xbar_port    floorplan, grid, placement and its timing repair, then placed timing and DEF
-#   cts-xbar_port      clock trees, then timing repair in both modes
-#   route-xbar_port    global route with timing repair, detailed route, fill cells
-#   report-xbar_port   timing of a saved stage (REPORT_ODB) at both corners, in both modes
-#   final-xbar_port    final report, DEF, netlist and GDS, copied to $(PORT_DIR)/final
-#   views-xbar_port    abstract and timing views in $(PORT_DIR)/views, from the final layout
-#                      once it exists (VIEWS_FROM=place or final)
-#   ci-xbar_port       through global placement, then the checks of flow/check_placed.tcl
-#   test-check-placed  the placed checks, seen to fail on a constraint that names nothing
-#   eqcheck-xbar_port  the netlist of ci-xbar_port proved equal to the RTL
-#   early-xbar_port    early sign-off on the placed DEF
-#   ci-early           early sign-off on the DEF of ci-xbar_port; other levels add their own prerequisites
-#   early-synth-xbar_top  early sign-off of the top's constraints on its synthesized netlist
+# Synthesis of both levels, and the partition's layout
 
 BUILD ?= build
 THREADS ?= 6

@@ -1,15 +1,4 @@
-# Chain flushes and reset X checks on the netlists of the layout flow (included by the Makefile)
-#
-#   scan-chains-xbar_port        every chain of the partition's stitched netlist traced, lengths held to the stitching log
-#   scan-flush-xbar_port         every partition chain flushed (Verilator and poppy)
-#   scan-flush-bad-xbar_port     the flush on netlists with a broken chain, which must fail
-#   scan-chains-xbar_top         every chain of the top's stitched netlist, partitions inside
-#   scan-flush-xbar_top          every top chain flushed (poppy; Verilator with SCAN_TOP_VERILATOR=1)
-#   scan-flush-bad-xbar_top      the top's flush with one of its own chains broken, which must fail
-#   scan-xcheck-rtl              control outputs known after reset, RTL of both levels (poppy)
-#   scan-xcheck-bad              the same with a transmit valid register without reset, which must fail
-#   scan-xcheck-xbar_port        the same on the partition's stitched netlist with the kit's cell models
-#   scan-xcheck-xbar_top         the same on the top's stitched netlist with the partition's inside
+# Chain traces, flushes and reset X checks
 
 BUILD ?= build
 SCAN_BUILD := $(BUILD)/scan
@@ -26,18 +15,18 @@ SCAN_PORT_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.l
 SCAN_TOP_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: scan-chains-xbar_port scan-flush-xbar_port scan-flush-bad-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
-	scan-flush-bad-xbar_top \
+	scan-flush-bad-xbar_top scan-enable-bad-xbar_port \
 	scan-xcheck-rtl scan-xcheck-bad scan-xcheck-xbar_port scan-xcheck-xbar_top
 
 # Stitched netlists: the final one where the layout got that far, else the
-# placed one that the place stage writes. The stitching log is the global
-# placement step's either way.
+# placed one that the place stage writes. The stitching log is the clock tree
+# step's either way, so a placed netlist holds no chains yet.
 SCAN_PORT_NETLIST ?= $(firstword $(wildcard $(BUILD)/xbar_port/results/asap7/xbar_port/base/6_final.v) \
 	$(BUILD)/xbar_port/place/xbar_port.v)
-SCAN_PORT_LOG ?= $(BUILD)/xbar_port/logs/asap7/xbar_port/base/3_3_place_gp.log
+SCAN_PORT_LOG ?= $(BUILD)/xbar_port/logs/asap7/xbar_port/base/4_1_cts.log
 SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/xbar_top/results/asap7/xbar_top/base/6_final.v) \
 	$(BUILD)/xbar_top/place/xbar_top.v)
-SCAN_TOP_LOG ?= $(BUILD)/xbar_top/logs/asap7/xbar_top/base/3_3_place_gp.log
+SCAN_TOP_LOG ?= $(BUILD)/xbar_top/logs/asap7/xbar_top/base/4_1_cts.log
 
 scan_need = test -s $(1) || { echo "scan: no $(2) at $(1)"; exit 1; }
 
@@ -52,6 +41,16 @@ $(SCAN_CHAINS)/xbar_port.expect: $(wildcard $(SCAN_PORT_NETLIST)) scripts/scan_c
 	$(SCAN_PIN) $(SCAN_PYTHON) scripts/scan_chains.py --netlist $(SCAN_PORT_NETLIST) --top xbar_port --chains 2 \
 		--stitch-log $(SCAN_PORT_LOG) --expect $@.tmp --report $(SCAN_CHAINS)/xbar_port.rpt
 	mv $@.tmp $@
+
+# The chain trace must reject a scan flop whose SE does not follow scan_en
+scan-enable-bad-xbar_port:
+	@$(call scan_need,$(SCAN_PORT_NETLIST),stitched partition netlist)
+	mkdir -p $(SCAN_CHAINS)/enable_bad
+	$(SCAN_PYTHON) tests/cases/scan_enable_tied.py --netlist $(SCAN_PORT_NETLIST) --out $(SCAN_CHAINS)/enable_bad/xbar_port.v
+	! $(SCAN_PIN) $(SCAN_PYTHON) scripts/scan_chains.py --netlist $(SCAN_CHAINS)/enable_bad/xbar_port.v --top xbar_port \
+		--chains 2 --expect $(SCAN_CHAINS)/enable_bad/expect --report $(SCAN_CHAINS)/enable_bad/report \
+		> $(SCAN_CHAINS)/enable_bad/trace.log 2>&1
+	grep -q "SE does not follow scan_en" $(SCAN_CHAINS)/enable_bad/trace.log
 
 # The top's chains 2N and 2N+1 run through partition N, so the partition's
 # stitching log counts them too.

@@ -1,10 +1,4 @@
-# Layout of the slice top with laypnr through ORFS (included by the Makefile after flow.mk)
-#
-# Inputs are copied into $(TOP_INPUTS) only when their content differs, and a changed input
-# removes the results of its stage and every later one, so a run restarts where it must.
-# The partition's views come from views-xbar_port and its GDS from final-xbar_port. Empty
-# PORT_VIEWS_TARGET and PORT_FINAL_TARGET take both as they stand, and PORT_STUB=1 takes the
-# stand-in abstract with arc-less Liberty, for early work on the floorplan.
+# Layout of the slice top (included after flow.mk)
 
 TOP_BUILD   := $(BUILD)/xbar_top
 TOP_INPUTS  := $(abspath $(TOP_BUILD)/inputs)
@@ -56,6 +50,7 @@ TOP_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_BUILD)) \
   TOP_INPUTS=$(TOP_INPUTS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   XBAR_TREE_REPAIR_TCL=$(TOP_INPUTS)/top_tree_repair.tcl \
+  XBAR_HOLD_REPAIR_TCL=$(TOP_INPUTS)/top_hold_repair.tcl \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: stub-xbar_port inputs-xbar_top floorplan-xbar_top place-xbar_top cts-xbar_top route-xbar_top final-xbar_top \
@@ -79,7 +74,6 @@ inputs-xbar_top: $(TOP_DIR)/synth/done $(PORT_VIEWS_TARGET)
 	$(call top_refresh,$(TOP_FLOW)/config.mk,$(TOP_INPUTS)/config.mk,2_1_floorplan)
 	$(call top_refresh,flow/scan.tcl,$(TOP_INPUTS)/scan.tcl,2_1_floorplan)
 	$(call top_refresh,$(TOP_FLOW)/post_floorplan.tcl,$(TOP_INPUTS)/post_floorplan.tcl,2_1_floorplan)
-	$(call top_refresh,$(TOP_FLOW)/post_global_place.tcl,$(TOP_INPUTS)/post_global_place.tcl,3_3_place_gp)
 	$(call top_refresh,$(TOP_FLOW)/modes.tcl,$(TOP_INPUTS)/modes.tcl,4_1_cts)
 	$(call top_refresh,$(TOP_FLOW)/pre_global_route.tcl,$(TOP_INPUTS)/pre_global_route.tcl,5_1_grt)
 	$(call top_refresh,constraints/xbar_top/shift.sdc,$(TOP_INPUTS)/xbar_top_shift.sdc,4_1_cts)
@@ -102,6 +96,7 @@ inputs-xbar_top: $(TOP_DIR)/synth/done $(PORT_VIEWS_TARGET)
 	$(call top_refresh,$(TOP_FLOW)/pre_cts.tcl,$(TOP_INPUTS)/pre_cts.tcl,4_1_cts)
 	$(call top_refresh,$(TOP_FLOW)/post_cts.tcl,$(TOP_INPUTS)/post_cts.tcl,4_1_cts)
 	$(call top_refresh,tools/top_tree_repair.tcl,$(TOP_INPUTS)/top_tree_repair.tcl,4_1_cts)
+	$(call top_refresh,tools/top_hold_repair.tcl,$(TOP_INPUTS)/top_hold_repair.tcl,4_1_cts)
 	$(call top_refresh,$(TOP_FLOW)/layer_rc.tcl,$(TOP_INPUTS)/layer_rc.tcl,6_final)
 	@mkdir -p $(TOP_RESULTS)
 	$(call top_refresh,$(TOP_INPUTS)/xbar_top.v,$(TOP_RESULTS)/1_2_yosys.v,1_synth)
