@@ -1,5 +1,4 @@
-# Protocol models: Murphi checks of the credit messages and the arbiter pipeline,
-# and the Python reference model's tests. Run as `make model`, outside CI.
+# Protocol models and the reference model's tests
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model

@@ -1,5 +1,4 @@
-# Flat setup and hold of the slice at one corner in one mode: the top's netlist
-# with every copy of the partition's netlist and parasitics inside it
+# Flat setup and hold of the slice at one corner in one mode
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)

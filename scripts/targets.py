@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Holds both levels to the targets that sign-off doesn't judge: partition utilization,
-the top's channel widths, the SLVT share of cells and the static IR drop of the two
-levels added per rail.
-
-Utilization is the area of the placed cells and taps (no fill or decap) over the
-area of the rows. The target is 58% with a tolerance of 3 points either way.
-The IR drop of each level is read from its sign-off report.
-"""
+"""Holds both levels to the targets that sign-off doesn't judge."""
 
 import argparse
 import json

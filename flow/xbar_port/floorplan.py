@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Port partition floorplan: outline from the netlist's area, pins in PHY order.
-
-Run in OpenROAD's Python (openroad -python floorplan.py -- ARGS). It writes the
-flow's outline variables (floorplan.mk) and a pin script (pins.tcl).
-"""
+"""Port partition outline and pins."""
 
 import argparse
 import math

@@ -1,11 +1,8 @@
 # Broadcast buses along the centre line
-#
-# Each broadcast register drives its bit to one mux gate in every output group. Left to the
-# repair, these eight loads along 400 um got trees that ran back and forth across the band.
-# Each bit gets a chain of buffers instead, one at every column's output pairs, west and east
-# of its register; a buffer feeds that column's two output groups and the next buffer.
-# The buffers are kept from the placer's and repair's buffer removal. BUFx4f taps drew slew
-# buffers between them and left eight ends 70 ps short, so they are BUFx6f.
+
+# The repair gave each bit's eight loads along 400 um a tree that ran back and forth across
+# the band, so we lay a chain of buffers instead, one at every column's output pairs, and keep
+# it from buffer removal. BUFx4f taps drew slew buffers between them and left eight ends 70 ps short.
 
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of xbar_top: die size, partitions, SRAM pairs, regions, pins and bump array.
-
-Reads the synthesized top netlist, the partition's LEF and the SRAM's LEF, and writes the Tcl and
-make files that the floorplan and grid stages source, plus the bump feed points for sign-off.
-"""
+"""Floorplan of xbar_top."""
 
 import argparse
 import math

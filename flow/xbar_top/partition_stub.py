@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-in abstract of the port partition, for placing the top before the partition is hardened.
-
-The ports come from the interface document's partition tables. Pins that the top prefixes with
-pN_ (lanes, lane clocks, lane resets) go on the south edge in PHY order and every other pin on the
-north edge, as the hardened partition will have them. The Liberty view has no arcs.
-"""
+"""Stand-in abstract of the port partition, for placing the top before the partition is hardened."""
 
 import argparse
 import re

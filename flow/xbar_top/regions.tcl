@@ -1,7 +1,4 @@
 # Placement regions of the crossbar's port groups and of the arbiter
-#
-# Registers are found by their RTL names. Every unnamed gate whose loads all lie in one group
-# joins it, so each output's 8:1 mux follows its output register.
 
 set block [ord::get_db_block]
 

@@ -1,5 +1,4 @@
-# Picture of the top from its DEF: the placed cells, or with IMAGE_CLOCK=1 the routed
-# clock nets over the final layout
+# Picture of the top from its DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
