@@ -1,14 +1,4 @@
-# The project's own reports of the targets that sign-off doesn't measure (included by the Makefile)
-#
-#   report-gray-buses        delay and skew of every Gray pointer bus, partition and top
-#   report-clocks            clock insertion delay and skew at both corners, partition and top
-#   report-flat-timing       flat setup and hold of the slice at both corners, in both modes
-#   report-targets           utilization, channel widths, SLVT share and IR drop of both levels
-#   test-reports             each of the four seen to fail on a bad input
-#
-# Each reads the newest database of each level (final, routed, clock tree,
-# placed), with the flow's extracted SPEF once the level has its final results,
-# and writes its report and a one-line summary into $(REPORT_DIR).
+# The project's own reports of the targets that sign-off doesn't measure
 
 BUILD ?= build
 REPORT_DIR := $(BUILD)/reports
@@ -212,3 +202,63 @@ test-report-targets:
 	$(call report_expect_fail,$(call report_targets,$(REPORT_BAD)/xbar_port_slvt.def,$(REPORT_BAD)/targets.txt),\
 		targets,^FAIL targets)
 	grep -q '^FAIL  SLVT share xbar_port' $(REPORT_BAD)/targets.txt
+
+# Tables for the documents: every Gray bus and every clock of the slice, from
+# the final layouts of both levels. RUN and PORT_RUN name those layouts' runs
+# (make doc-tables RUN=xbar_top_final_sram_roots PORT_RUN=xbar_port_final_slvt).
+DOC_WORK := $(REPORT_WORK)/doc
+doc_need = test -n "$(RUN)" -a -n "$(PORT_RUN)" || { echo "FAIL $(1): name the layouts' runs (RUN=..., PORT_RUN=...)"; exit 1; }; \
+	test -n "$(REPORT_PORT_SPEF)" -a -n "$(REPORT_TOP_SPEF)" || { echo "FAIL $(1): both levels need their final database"; exit 1; }
+
+.PHONY: doc-tables doc-gray-buses doc-clocks test-doc-tables
+
+doc-tables: doc-gray-buses doc-clocks
+
+doc-gray-buses:
+	@$(call doc_need,gray bus table)
+	mkdir -p $(DOC_WORK)
+	$(call report_tcl,scripts/gray_bus_paths.tcl,port,slow,propagated,$(DOC_WORK)/gray_xbar_port_slow.tsv)
+	$(call report_tcl,scripts/gray_bus_paths.tcl,port,fast,propagated,$(DOC_WORK)/gray_xbar_port_fast.tsv)
+	$(REPORT_PYTHON) scripts/gray_bus_table.py --table slow=$(DOC_WORK)/gray_xbar_port_slow.tsv \
+		--table fast=$(DOC_WORK)/gray_xbar_port_fast.tsv --top-def "$(REPORT_TOP_DEF)" \
+		--report $(DOC_WORK)/gray_buses.txt --rst doc/gray_buses.rst --run $(RUN) --partition-run $(PORT_RUN)
+
+# Both levels in both modes at both corners. The shift tables time test_clk,
+# which the partition takes at its core_clk and test_clk pins.
+doc_clock_tables = $(foreach mode,func shift,$(foreach corner,slow fast,--$(1) $(mode):$(corner)=$(DOC_WORK)/clocks_$(2)_$(mode)_$(corner).tsv))
+
+doc_level = $(if $(filter top,$(1)),xbar_top,xbar_port)
+define doc_clock_run
+	$(call report_tcl,scripts/clock_sinks.tcl,$(1),$(3),propagated,$(DOC_WORK)/clocks_$(call doc_level,$(1))_$(2)_$(3).tsv,\
+		REPORT_SDC=constraints/$(call doc_level,$(1))/$(2).sdc)
+
+endef
+
+doc-clocks:
+	@$(call doc_need,clock table)
+	mkdir -p $(DOC_WORK)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(foreach level,port top,$(call doc_clock_run,$(level),$(mode),$(corner)))))
+	$(REPORT_PYTHON) scripts/clock_table.py $(call doc_clock_tables,top,xbar_top) $(call doc_clock_tables,partition,xbar_port) \
+		--run $(RUN) --partition-run $(PORT_RUN) --rst doc/clocks.rst
+
+# One pointer bit 400 ps late, and one of the top's core_clk registers 150 ps
+# behind the rest, each of which the document's table must refuse
+DOC_BAD := $(DOC_WORK)/bad
+test-doc-tables:
+	mkdir -p $(DOC_BAD)
+	$(REPORT_PYTHON) tests/cases/report_gray_bus_late_bit.py --table $(DOC_WORK)/gray_xbar_port_slow.tsv \
+		--bus tx_read --bit 1 --late 400 --out $(DOC_BAD)/gray_slow.tsv
+	! $(REPORT_PYTHON) scripts/gray_bus_table.py --table slow=$(DOC_BAD)/gray_slow.tsv \
+		--table fast=$(DOC_WORK)/gray_xbar_port_fast.tsv --top-def "$(REPORT_TOP_DEF)" --report $(DOC_BAD)/gray_buses.txt \
+		--rst $(DOC_BAD)/gray_buses.rst --run bad --partition-run bad > $(DOC_BAD)/gray_buses.out
+	grep -q '^FAIL gray buses' $(DOC_BAD)/gray_buses.out
+	test $$(grep -c '^``u_port[0-7]/tx_read``.* over$$' $(DOC_BAD)/gray_buses.rst) -eq 8
+	test $$(grep -c ' over$$' $(DOC_BAD)/gray_buses.rst) -eq 8
+	$(REPORT_PYTHON) tests/cases/report_clock_late_sink.py --table $(DOC_WORK)/clocks_xbar_top_func_slow.tsv \
+		--clock core_clk --late 150 --out $(DOC_BAD)/clocks_xbar_top_func_slow.tsv
+	! $(REPORT_PYTHON) scripts/clock_table.py \
+		$(subst $(DOC_WORK)/clocks_xbar_top_func_slow.tsv,$(DOC_BAD)/clocks_xbar_top_func_slow.tsv,$(call doc_clock_tables,top,xbar_top)) \
+		$(call doc_clock_tables,partition,xbar_port) --run bad --partition-run bad --rst $(DOC_BAD)/clocks.rst \
+		> $(DOC_BAD)/clocks.out
+	grep -q '^FAIL clock table: .*core_clk at the slow corner: skew' $(DOC_BAD)/clocks.out
+	test $$(grep -c ' over$$' $(DOC_BAD)/clocks.rst) -eq 1
