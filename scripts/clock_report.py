@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion delay and skew of every clock at each corner, from the raw tables of clock_sinks.tcl.
-
-Insertion is the latest arrival at a register or SRAM clock pin, counted from
-the clock's source pin, and skew is the spread of those arrivals. At the top a
-partition's registers are reached through its clock pin: the top's arrival at
-that pin is added to each arrival inside the partition, taken from the
-partition's own table at the same corner, so the figures cover the full path
-from the top's pin to every register of every copy.
-"""
+"""Insertion delay and skew of every clock at each corner, from the raw tables of clock_sinks.tcl."""
 
 import argparse
 import fnmatch
@@ -26,7 +18,9 @@ class InputError(Exception):
     pass
 
 
-def read_table(path):
+def read_table(path, unclocked=None):
+    """Header notes and rows of one raw table. Partition clock pins that no
+    clock reaches go into the list unclocked, where one is given."""
     try:
         lines = pathlib.Path(path).read_text().splitlines()
     except OSError as error:
@@ -50,6 +44,9 @@ def read_table(path):
         row = dict(zip(columns, fields))
         if row["kind"] not in ("register", "sram", "partition"):
             raise InputError(f"{path}:{number}: unknown kind {row['kind']}")
+        if unclocked is not None and row["clock"] == "-" and row["kind"] == "partition" and row["pin"] != "-":
+            unclocked.append(row["pin"])
+            continue
         if row["pin"] == "-":
             raise InputError(f"{path}:{number}: {row['clock']} reaches no register, SRAM or partition")
         if row["arrival_ps"] == "-":
@@ -98,9 +95,10 @@ def composed_figures(rows, partition):
         if row["kind"] != "partition":
             continue
         pin = row["pin"].rsplit("/", 1)[-1]
-        if pin not in partition:
+        key = pin if pin in partition else f"{row['clock']}@{pin}"
+        if key not in partition:
             raise InputError(f"the partition's table has no clock {pin} (pin {row['pin']})")
-        inner = partition[pin]
+        inner = partition[key]
         entry = clocks.setdefault(row["clock"], {"early": None, "late": None, "sinks": 0, "srams": 0,
                                                  "levels": 0, "via": []})
         early = row["arrival_ps"] + inner["early"]

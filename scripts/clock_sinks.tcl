@@ -18,7 +18,8 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
 
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set source [join [lmap pin [get_property $clock sources] {get_full_name $pin}] ,]
+    set source_pins [lmap pin [get_property $clock sources] {get_full_name $pin}]
+    set source [join $source_pins ,]
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne "xbar_port"} {
@@ -45,25 +46,40 @@ foreach clock [all_clocks] {
             set kind sram
         }
 
-        # Latest arrival, and the buffers and inverters that the clock passes
+        # Latest arrival from one of the clock's own sources, and the buffers
+        # and inverters that the clock passes. A port that is data in this mode
+        # can also reach the pin through a clock mux (core_clk while shifting),
+        # and its arrivals are no clock's.
         set arrival -
         set levels -
+        set label $name
         foreach vertex [$pin vertices] {
-            set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-            if {$path eq "NULL" || $path eq ""} {
-                continue
-            }
-            set arrival [format %.1f [get_property $path arrival]]
-            set levels 0
-            foreach point [$path pins] {
-                set driver [get_cells -quiet -of_objects $point]
-                if {$driver ne "" && [get_property $point direction] eq "output" &&
-                    [regexp {^(BUF|INV|CKINV|HB|CLKBUF)} [get_property $driver ref_name]]} {
-                    incr levels
+            set iterator [$vertex path_iterator rise max]
+            while {[$iterator has_next]} {
+                set path [$iterator next]
+                set points [$path pins]
+                set start [get_full_name [lindex $points end]]
+                if {$start ni $source_pins || ($arrival ne "-" && [get_property $path arrival] <= $arrival)} {
+                    continue
+                }
+                set arrival [format %.1f [get_property $path arrival]]
+                # A clock with several sources (test_clk in the partition
+                # while shifting) is listed under the source that reaches the sink.
+                if {[llength $source_pins] > 1} {
+                    set label $name@$start
+                }
+                set levels 0
+                foreach point $points {
+                    set driver [get_cells -quiet -of_objects $point]
+                    if {$driver ne "" && [get_property $point direction] eq "output" &&
+                        [regexp {^(BUF|INV|CKINV|HB|CLKBUF)} [get_property $driver ref_name]]} {
+                        incr levels
+                    }
                 }
             }
+            $iterator finish
         }
-        puts $out "$name\t$source\t$kind\t[get_full_name $pin]\t$arrival\t$levels"
+        puts $out "$label\t$source\t$kind\t[get_full_name $pin]\t$arrival\t$levels"
     }
 }
 
