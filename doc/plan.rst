@@ -467,6 +467,47 @@ test_clk. The muxes for core_clk and pclk sit at the southwest corner, and
 those for the rx and tx clocks at each partition's pins. The slice has 20 scan
 chains, two through each partition and four through the top.
 
+The chains are stitched once the clock trees stand. Each chain keeps the flops
+of one clock branch (a clock gate's output or a leaf of the tree) together and
+goes from branch to branch by place. A link inside a branch shares its whole
+clock path, so the timer's on-chip variation cancels on it and it needs no
+hold buffer, while a link between two branches pays the variation on the part
+that they don't share. A chain changes clock domain only through a lockup flop
+on the falling edge, which gives the next domain half a shift cycle of hold.
+A link inside a branch still holds by only about 21 ps at the fast corner,
+against the 20 ps that the layout's repair keeps in hand for the estimates of
+func paths. On paths that only shift has, the top's repair therefore aims at
+12 ps and pads no end that already meets its margin, while sign-off keeps the
+constraints' 8 ps of hold uncertainty.
+
+While shifting, a partition takes test_clk at two pins. Its core registers
+take it at the core_clk pin, behind the top's test mux and core_clk trunk, and
+its lane and tx registers at the test_clk pin, behind the partition's own lane
+and tx muxes. The partition is built and signed off with both pins as one
+clock, so the top must deliver them alike. Its test_clk trunk therefore starts
+with a copy of the core_clk test mux, wired to pass test_clk, and is otherwise
+built like core_clk's. Without the copy, test_clk reached the partitions 27 ps
+(fast) to 45 ps (slow) early, the mux's own delay, and flat timing in shift
+missed hold by 24 ps. With it the two pins' latest arrivals agree within 2 ps
+at both corners.
+
+Two trunks that share no buffer still differ in the timer's eyes. Each takes
+5% on-chip variation, about 23 ps over the two at the fast corner, and the
+mux's two test inputs give each trunk an early and a late arc 13 to 20 ps
+apart. A path between the two pins loses about 40 ps of hold against its
+slack in the partition alone, and no balance at the top removes that. Such
+paths are exactly the func crossings: the Gray pointers into their
+synchronizers, the FIFO entries and words read across, and the resets into
+their synchronizers. While shifting, ``scan_en`` is high by the mode's
+definition, and the chain trace proves that every scan flop's SE follows
+``scan_en``, so no flop takes its D input and these D hold checks mean
+nothing. The partition's shift constraints cut them, as the func constraints
+already do, and chain links stay timed. A window of 45 ps on the core_clk pin
+in the partition's shift constraints was tried first. It also moved the port
+budgets' reference register, padded every lane input and ``scan_in`` with
+hold buffers (2,200 more a partition) and broke the top's setup at
+``scan_in`` by 72 ps, so it was dropped.
+
 Each port has five asynchronous FIFOs (four lane FIFOs and the tx FIFO). The
 tx FIFO has a Gray write pointer into tx_clk and a Gray read pointer back into
 core_clk. A lane FIFO has only its Gray write pointer into core_clk, because
@@ -531,6 +572,15 @@ area at 58% (110.3 by 56.7 um), and the routed partition then measured 63.9%,
 because scan flops, repair, hold buffers and the clock trees add about 10% to
 the area. The outline is now sized from the scan netlist's area grown by 1.11,
 which gives 116.2 by 59.4 um and 57.4% after routing (runs/xbar_port_signoff.rst).
+That outline, 6,903 um2, and the top's 522.7 by 261.4 um, 136,618 um2, are
+now goals of sign-off, at most 6,950 and 137,500 um2, and a later layout must
+stay inside them.
+
+The locked sizes, 52,000 cells for the partition and 36,000 for the top, are
+twice the estimates above. They are ceilings and not estimates, because
+synthesis settings alone move a count by about half, and sign-off holds the
+synthesized count to 1.5 times the locked size. Both levels come out far
+below it.
 
 Central band
 ~~~~~~~~~~~~
@@ -611,11 +661,25 @@ total (limit 600)                                                       480
 ====================================================================== ==========
 
 The 120 ps left is margin for detours around the SRAMs and for real buffer
-delays, and the clock tree's own report replaces these planned figures. The SRAM clock pins are tapped about
-50 ps earlier than the register leaves. That covers the SRAMs' 50 ps hold with
-little buffering and gives the read path (218 ps clock to output) 50 ps more.
-Skew is limited to 100 ps over every flop and SRAM, so with the SRAMs 50 ps
-early the register leaves must stay within 50 ps of each other.
+delays, and the clock tree's own report replaces these planned figures.
+
+The SRAM clock pins are tapped ahead of the register leaves, and the SRAM
+paths' slacks bound the lead. An SRAM moved earlier gains on its read paths
+and on hold at its inputs, and loses the same on setup at its inputs. On the
+layout of run xbar_top_final_sram_roots, with the SRAMs 34 ps ahead on
+average, the worst read path into a register has 565 ps of setup slack at the
+slow corner, so the read side needs no lead at all. The worst setup into an
+SRAM input has 154 ps, which caps the lead near 150 ps. Hold into the SRAMs is
+what the lead is for. An input must hold 58 ps after the SRAM's clock (50 ps
+of hold in the SRAM's view and 8 ps of uncertainty), while a register's clock
+to output and the shortest wire give about 50 ps at the fast corner. At 34 ps
+of lead, 1,554 of the 4,608 SRAM inputs still took 3,053 hold buffers, and the
+worst hold slack is 20 ps. The skew limit of 100 ps over every flop and SRAM
+caps the lead from the other side, at the latest register less 100 ps, which
+was 407 ps against SRAMs at 434 to 455 ps. The lead therefore lies between 0
+and about 70 ps before the registers' mean, and within that window each
+picosecond more saves hold delay on the SRAM inputs and nothing else. We aim
+for about 50 ps, the middle of the window.
 
 Each rx and tx clock drives only its lane logic near the pins, a few hundred flops
 in a small area (an rx clock has about 300). The rx data is held only 100 ps
@@ -653,8 +717,9 @@ Each column's tap also feeds a root for its eight SRAMs, ahead of the
 register roots, and each SRAM's two clock pins get a driver of their own fed
 from it, placed by the SRAM row's edge outside the pair's channel. pclk has a
 trunk like core_clk's, two rows above it, and test_clk reaches the
-partitions' test_clk pins through a trunk and taps like core_clk's, a row
-below, so that the lane and tx registers shift with the top's. Inside the
+partitions' test_clk pins through a copy of the test mux and a trunk and taps
+like core_clk's, a row below, so that the lane and tx registers shift with
+the top's. Inside the
 partition the trees use SLVT buffers as well.
 
 On the layout of run xbar_top_final_sram_roots, with the parasitics of the
@@ -666,8 +731,8 @@ insertion delay is 507 ps against 600, and its skew over all flops and SRAMs
 73.3 ps at the slow corner and 51.4 ps at the fast one, against 100.
 
 Every SRAM comes 23 to 45 ps ahead of the top's registers' mean (479 ps),
-34 ps on average, against the plan's 50: a root one buffer ahead of the
-register roots gives that much. A root on the H's halves, one buffer further
+34 ps on average, inside the window derived above but short of its middle: a
+root one buffer ahead of the register roots gives that much. A root on the H's halves, one buffer further
 ahead, would by the same stage delays put the SRAMs about 105 ps before the
 latest registers, over the skew limit; that was estimated, not built. Hold
 into the SRAMs is met by repair.
