@@ -242,6 +242,28 @@ and the credits of each loop are sized to that loop above.
 The throughput target is checked by the workload run, which prints the lowest
 port figure over both directions (see the test plan).
 
+Over eight seeds of the workload (5 us of warm-up and a 60 us window, run
+function_closure) the figure lies between 99.32% and 99.68%, a spread of 0.36
+points, so every seed meets the goal of 99% with at least 0.32 points to
+spare. The inputs carry 100.0% on every seed. Each figure is set by one
+output, and outputs stay idle in 0.17% of their slots (813 of 478,128 over
+all seeds and ports).
+
+The bench's idle-slot counts place the cause. At an idle output slot the line
+card's buffer was never full, so egress credit holds no output back. Nor was
+the slice empty for that output: it held 6.7 of its cells on average between
+the rx and tx pins, against 25.7 over all slots, and only 2 idle slots found
+none. Those few cells are the ones still crossing the lanes, the VOQ and the
+crossbar, so an output idles when its queue in the slice has run down to the
+cells in flight. At that moment fewer inputs lack VOQ credit for the output
+(1.6 of 8) than on average (2.7), so the credit loop does not starve it. What
+remains is the random walk of the load offered to each output. Every input
+sends at line rate, but it picks its destination at random among those it
+holds credit for, so the arrivals for one output run ahead of or behind its
+line rate. The four credits of each VOQ cap the slice's backlog for an output
+at 32 cells, and a run of short arrivals longer than that backlog empties the
+queue for a slot.
+
 Lane deskew timing
 ------------------
 

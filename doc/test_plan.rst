@@ -60,17 +60,24 @@ Runs
      - The scoreboard rules below. Prints ``FIGURE throughput_pct X``, the
        lowest over the eight ports and both directions of the data cells
        carried after warm-up as a percentage of the non-marker slots, which
-       must be at least 99. Writes the activity for power analysis.
+       must be at least 99. Writes the activity for power analysis. For each
+       output it also prints the idle slots and, at each of them, whether the
+       line card's buffer was full, the cells for that output between the rx
+       and tx pins, and the inputs that had no VOQ credit left for it.
    * - skew
      - Lane skew of (DESKEW_DEPTH - 2) x 2 ns (20 ns at depth 12) between the
        earliest and the latest lane of each port, with independent lane
        phases. The latest lane's clock is placed just after a core_clk edge
        (worst phase), with the start phase stepped over 16 points of the core
        period and each held for 2 us of traffic. Which lane is latest differs
-       between ports. One port then gets 22 ns of skew.
+       between ports. One port then gets 22 ns and 24 ns of skew, and 22 ns
+       again with its earliest and latest lanes swapped.
      - No word lost or repeated, every port locks on its first marker, LANE_ERR
        stays 0 at the tolerance (S5), and line rate is carried. At 22 and
-       24 ns the port commits no damaged cell and counts lane errors.
+       24 ns the port commits no damaged cell and counts lane errors. A lane
+       is flagged at the pop only when it is more than DESKEW_DEPTH words
+       behind, so at 22 ns more cells than lane errors fail their checks,
+       and at 24 ns at most one cell does.
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, held 20 ns, at several phases. An
        APB write during the reset, and an APB access and a cell on every port
@@ -133,11 +140,16 @@ Runs
    * - apb
      - Every register and counter, each counter driven by its event. Writes
        and events in the same cycle, reads and events in the same cycle, and
-       addresses outside the map.
+       addresses outside the map. Back-to-back transfers with ``apb_psel``
+       held high, each a write and then at once a read of the same address
+       (LC_CREDIT, a counter, ID, and an address outside the map).
      - Values as the interface document gives them, LC_CREDIT resetting to 32,
        saturation at 16'hFFFF, clear by any write, a write winning over an
        event, a read returning the value before the event, 0 from unused
-       addresses below 0x200 and ``apb_pslverr`` from 0x200 up.
+       addresses below 0x200 and ``apb_pslverr`` from 0x200 up. The read of
+       a back-to-back pair returns what the write left (the value written, 0
+       for a counter, the ID for ID), and outside the map both transfers
+       give ``apb_pslverr``.
    * - resync
      - Directed handshakes: an rx reset with a full VOQ behind a blocked output
        (S1), a tx reset while the line card holds cells (S1), a core reset
@@ -207,6 +219,7 @@ inputs on one output, transfers at one mux                at most one
 ingress words while rx or core logic is in reset          none
 ``egr_take`` while tx or core logic is in reset           none
 ``apb_pready`` while core logic is in reset               low
+``apb_pready`` outside an access phase (at the pins)      never
 deskew pop after the late lane's pointer leaves the       next core_clk edge
 second synchronizer flop
 Gray pointer change per step                              one bit
@@ -253,3 +266,12 @@ A scan shift simulation through every chain and a short four-state
 simulation, in which no control output is unknown after reset, run as
 separate scripts. A mutant that survives the runs gets a sharper check in the
 run that should have caught it, and the design is not changed to remove it.
+A mutant that no pin of the slice can show is instead proved equal to the RTL
+at the outputs of the smallest unit that holds all its readers. The mutation
+is a patch in tests/cases, and the equivalence checker runs first, with ABC's
+``pdr`` or Yosys's ``equiv`` passes standing in where it gives no answer. An
+undecided proof counts as a survivor.
+
+The bench's own new checks are each seen to fail once: the pready check and
+the back-to-back read on a broken APB requester (tests/cases), and the 22 ns
+skew check on the mutant it was written for.
