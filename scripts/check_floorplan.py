@@ -259,7 +259,7 @@ def check_partition(design, sizes, settings, report):
                  f"lane pins south, core pins north; {len(lane_side) + len(core_side)} elsewhere")
 
 
-def check_chains(design, require, report):
+def check_chains(design, require, report, stitched_later=None):
     scan_cells = [n for n, c in design.components.items() if c[0].startswith("SDF")]
     if not scan_cells:
         print(f"{'FAIL' if require else 'NOTE'}  scan chains: not checked yet, because the design holds no scan flops (chains are not stitched)")
@@ -305,9 +305,18 @@ def check_chains(design, require, report):
             frontier = following
         return None
 
-    chains, broken = 0, []
+    chains, broken, later = 0, [], []
     for port in sorted(p for p in design.pins if p.startswith("scan_in")):
         net = next((n for n, t in sinks.items() if ("PIN", port) in t), None)
+        bit = re.search(r"\[(\d+)\]", port)
+        if stitched_later is not None and bit and int(bit.group(1)) >= stitched_later:
+            # The level's own chains are stitched in the clock tree step, so here
+            # their scan_in must reach no scan input yet.
+            if net is None or next_stop(net) is None:
+                later.append(port)
+            else:
+                broken.append(port)
+            continue
         length, visited, complete = 0, set(), False
         while net and net not in visited:
             visited.add(net)
@@ -325,7 +334,8 @@ def check_chains(design, require, report):
         if not complete:
             broken.append(port)
     report.check("scan chains", not broken, f"{chains} chains traced from scan_in to scan_out"
-                 + (f"; broken at {', '.join(broken)}" if broken else ""))
+                 + (f"; {len(later)} stitched after the clock tree and open here" if later else "")
+                 + (f"; broken or stitched too early at {', '.join(broken)}" if broken else ""))
 
 
 def main():
@@ -336,6 +346,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros (partition, SRAM)")
     parser.add_argument("--cell-lef", action="append", default=[], help="standard cell LEF, for cell areas")
     parser.add_argument("--require-chains", action="store_true")
+    parser.add_argument("--stitched-later", type=int, help="first scan bit of the chains that are stitched after placement")
     args = parser.parse_args()
 
     for path in [args.def_file, args.config] + args.lef + args.cell_lef:
@@ -363,7 +374,7 @@ def main():
         if not args.cell_lef:
             sys.exit("FAIL  the partition's utilization needs the standard cell LEFs (--cell-lef)")
         check_partition(design, sizes, settings, report)
-    check_chains(design, args.require_chains, report)
+    check_chains(design, args.require_chains, report, args.stitched_later)
 
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)
