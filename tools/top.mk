@@ -189,13 +189,13 @@ CELL_LEFS := $(foreach vt,L R SL,--cell-lef $(FLOW_HOME)/platforms/asap7/lef/asa
 
 check-floorplan-xbar_top: place-xbar_top
 	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/placed.def --config $(TOP_FLOW)/config.mk --level top \
-	  --lef $(TOP_INPUTS)/xbar_port.lef --lef $(SRAM_LEF) $(CELL_LEFS)
+	  --lef $(TOP_INPUTS)/xbar_port.lef --lef $(SRAM_LEF) $(CELL_LEFS) --stitched-later 16
 
 # One SRAM of the placed top turned R90 must be caught, and nothing else
 test-check-floorplan: place-xbar_top
 	python3 tests/cases/xbar_top_sram_r90.py $(TOP_BUILD)/placed.def $(TOP_BUILD)/sram_r90.def
 	! python3 scripts/check_floorplan.py --def $(TOP_BUILD)/sram_r90.def --config $(TOP_FLOW)/config.mk \
-	  --level top --lef $(TOP_INPUTS)/xbar_port.lef --lef $(SRAM_LEF) > $(TOP_BUILD)/sram_r90.txt
+	  --level top --lef $(TOP_INPUTS)/xbar_port.lef --lef $(SRAM_LEF) --stitched-later 16 > $(TOP_BUILD)/sram_r90.txt
 	grep -q "^FAIL  SRAM orientation: .*input buffer 3: MY and R90" $(TOP_BUILD)/sram_r90.txt
 	test $$(grep -c "^FAIL" $(TOP_BUILD)/sram_r90.txt) -eq 1
 
