@@ -169,4 +169,4 @@ reason = "core reset, timed to core_clk, taken into the lane and tx domains by t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the clock tree"

@@ -123,7 +123,7 @@ reason = "asynchronous lane and tx resets, which go straight to the partitions a
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the clock tree"
 
 # Inputs that the function does not need
 [[allow]]
