@@ -11,7 +11,9 @@ def main():
     text, ports = re.subn(r"\n\s*scan_out,", "", text, count=1)
     text, declarations = re.subn(r"\n\s*output \[\d+:0\] scan_out;", "", text, count=1)
     text, assigns = re.subn(r"\n\s*assign scan_out\[\d+\] = [^;]+;", "", text)
-    if not (ports and declarations and assigns) or re.search(r"\bscan_out\b", text):
+    # Before the chains are stitched, tie cells drive the outputs low.
+    text, ties = re.subn(r"\n\s*TIELO\w+\s+\S+\s*\(\.L\(scan_out\[\d+\]\)\);", "", text)
+    if not (ports and declarations and (assigns or ties)) or re.search(r"\bscan_out\b", text):
         sys.exit(f"{source}: scan_out is not where expected")
     open(target, "w").write(text)
 
