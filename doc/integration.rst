@@ -291,15 +291,19 @@ Limits of the views
 Known limitations and open items
 --------------------------------
 
-* Flat timing of the slice in shift mode misses hold inside the partitions,
-  by up to 17.2 ps at the slow corner and 24.0 ps at the fast one, on the D
-  pins of the tx FIFO's read pointer synchronizers and other lane-to-core D
-  pins, which no flop takes while ``scan_en`` is high. Sign-off times the top
-  with the partition's views and does not see these paths. The fix is under
-  way.
+* While shifting, the partitions' func crossings (Gray pointers into their
+  synchronizers, FIFO entries and words read across, resets into their
+  synchronizers) run between registers on the partition's core_clk pin and on
+  its test_clk pin. Their D hold checks are cut in the partition's shift
+  constraints, since no scan flop takes D while ``scan_en`` is high, and the
+  chain trace proves that every scan flop's SE follows ``scan_en``. A parent
+  that times shift flat must cut them as well.
 * Timing into and out of the SRAMs is typical-only, as above.
 * DRC was run on sampled windows and LVS on metal only, as above.
-* The planned cell counts locked in sign-off's limits are twice the
-  specification's estimates, which the project does not edit.
+* Two mutants of the sign-off draws survive without a proof: 97 of the top's
+  control draw (``ing_dest`` held between cells, stuck at 1) and 16 of the
+  partition's (``u_ingress.returned_valid`` stuck at 1). Both proofs were
+  undecided (runs/function_closure.rst).
+* The bench's runs take 54 to 60 s, over the 40 s that the test plan aims at.
 * A single flow from one input to one output gets about a sixth of the line
   rate, since its VOQ holds four credits (the plan, VOQ loop budget).
