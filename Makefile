@@ -5,6 +5,8 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 6
 SIGNOFF_CORES ?= 8
+# --record for a release run, which writes its figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all ci ci-function ci-function-top ci-coverage ci-function-port ci-mutants ci-model ci-layout ci-layout-port \
 	ci-layout-synth-top ci-layout-port-checks ci-layout-top signoff clean
@@ -88,8 +90,8 @@ signoff:
 	$(MAKE) views-xbar_port VIEWS_FROM=final
 	$(MAKE) final-xbar_top
 	status=0; \
-	signoff run signoff/xbar_port.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port || status=1; \
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
+	signoff run signoff/xbar_port.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port || status=1; \
+	signoff run signoff/xbar_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
 	$(MAKE) -k scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
 		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
