@@ -57,13 +57,14 @@ set_false_path -hold -from [get_cells g_rx*.u_lane.entries*] -to $data_pins \
     -comment "FIFO entry read across, D unused while scan_en is high"
 set_false_path -hold -from [get_cells u_tx_fifo.words*] -to $data_pins \
     -comment "FIFO word read across, D unused while scan_en is high"
-# The reset pins keep func's bound, as a port without a hold check needs one.
+# A port without a hold check needs a bound: the shift budget outside (3 ns)
+# and func's 700 ps inside.
 set reset_sync [get_pins {u_rx_reset_core/stage1*/D g_rx*.u_rx_reset/stage1*/D}]
-set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
+set_max_delay 3700 -ignore_clock_latency -from [get_ports rx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
 set_false_path -hold -from [get_ports rx_rst_n] -to $reset_sync \
     -comment "asynchronous reset into its synchronizers, D unused while scan_en is high"
 set reset_sync [get_pins {u_tx_reset_core/stage1*/D u_tx_reset_tx/stage1*/D}]
-set_max_delay 700 -ignore_clock_latency -from [get_ports tx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
+set_max_delay 3700 -ignore_clock_latency -from [get_ports tx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
 set_false_path -hold -from [get_ports tx_rst_n] -to $reset_sync \
     -comment "asynchronous reset into its synchronizers, D unused while scan_en is high"
 set_false_path -hold -from [get_cells core_reset_n*] -to [get_pins {g_rx*.u_core_reset/stage1*/D u_core_reset_tx/stage1*/D}] \
