@@ -92,7 +92,7 @@ signoff:
 	status=0; \
 	signoff run signoff/xbar_port.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port || status=1; \
 	signoff run signoff/xbar_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
-	$(MAKE) -k scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
+	$(MAKE) -k -j 4 scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
 		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
 	exit $$status

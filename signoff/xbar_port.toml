@@ -32,13 +32,13 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rx_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tx_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 

@@ -31,6 +31,8 @@ set_timing_derate -late 1.05 -net_delay
 set shift_inputs [all_inputs -no_clocks]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports test_mode]]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports scan_en]]
+set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports rx_rst_n]]
+set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports tx_rst_n]]
 set shift_outputs [all_outputs]
 set shift_edge [at_mean_arrival test_clk]
 set_input_delay {*}$shift_edge -max 3000 $shift_inputs
@@ -57,14 +59,15 @@ set_false_path -hold -from [get_cells g_rx*.u_lane.entries*] -to $data_pins \
     -comment "FIFO entry read across, D unused while scan_en is high"
 set_false_path -hold -from [get_cells u_tx_fifo.words*] -to $data_pins \
     -comment "FIFO word read across, D unused while scan_en is high"
-# A port without a hold check needs a bound: the shift budget outside (3 ns)
-# and func's 700 ps inside.
+# The lane and tx reset pins are asynchronous and held while shifting, so
+# they keep func's budget and bound, and their hold check is cut as in func.
+set_input_delay 0 -clock test_clk [get_ports {rx_rst_n tx_rst_n}]
 set reset_sync [get_pins {u_rx_reset_core/stage1*/D g_rx*.u_rx_reset/stage1*/D}]
-set_max_delay 3700 -ignore_clock_latency -from [get_ports rx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
+set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
 set_false_path -hold -from [get_ports rx_rst_n] -to $reset_sync \
     -comment "asynchronous reset into its synchronizers, D unused while scan_en is high"
 set reset_sync [get_pins {u_tx_reset_core/stage1*/D u_tx_reset_tx/stage1*/D}]
-set_max_delay 3700 -ignore_clock_latency -from [get_ports tx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
+set_max_delay 700 -ignore_clock_latency -from [get_ports tx_rst_n] -to $reset_sync -comment "asynchronous reset into its synchronizers"
 set_false_path -hold -from [get_ports tx_rst_n] -to $reset_sync \
     -comment "asynchronous reset into its synchronizers, D unused while scan_en is high"
 set_false_path -hold -from [get_cells core_reset_n*] -to [get_pins {g_rx*.u_core_reset/stage1*/D u_core_reset_tx/stage1*/D}] \
