@@ -210,3 +210,128 @@ What was not done
   58 s and 45 s on the same bench minus these changes, and the workload alone
   takes 18 to 47 s of it. The new skew step adds 2 us of simulated time to
   the skew run (19 to 21 us), and the apb run still ends at 17 us.
+
+Proofs after the release run
+----------------------------
+
+Both survivors are now proved equal to the RTL by the open tools, at the
+outputs of their harnesses and from a start of zeros, as the sign-off's mutant
+check takes it. The equivalence checker still gives no answer on either. These
+runs used two cores (13 and 14) beside another sign-off run, with TESTS_DIR in
+/var/cache/doubs-xbar/proofs (``final`` and ``final_inv`` for the make targets
+below, ``mk`` for the equivalence checker and ``neg`` for the bad inputs).
+
+What settled them is a change in scripts/mutant_proof.sh. ABC's scorr
+(signal correspondence, proved by induction) now runs ahead of pdr in place of
+``&lcorr``. It merges every register and gate that the two copies share, and
+the internal signals that stay constant, so pdr only has to find the facts
+that tie the remaining registers together. After ``&lcorr``, pdr was still
+undecided after 900 s on both.
+
+A harness can also bring its own miter, in which the invariants that the
+proof needs are further terms of its ``fail`` output (``make open-NAME
+NAME_method=invariants``). A proof of ``fail = 0`` proves the invariants along
+with the outputs, so nothing rests on them unproved, and scorr alone then
+reduces ``fail`` to a constant 0 in seconds. The invariants of 16 are these:
+
+* While ``synced`` is high and ``returned_valid`` is low, both copies of
+  ``line_returned`` equal the ingress's ``returned``.
+* From the second cycle of ``synced`` (``synced_delay[0]`` high), the two
+  copies of ``line_returned`` agree.
+* From the third cycle, the two copies of ``credit_ok`` agree. This is the
+  first cycle in which ``take_allowed`` lets a take read it.
+* Every other register of the egress is equal in both copies.
+
+Those of 97 are these:
+
+* While ``cell_store`` is high, the design's ``ing_dest`` equals
+  ``cell_dest``, except in the cycle in which the cell's word 0 is at stage 2.
+* While ``s2_last`` is high, ``end_store`` equals ``cell_store``.
+
+The mutant's ``ing_dest`` is always the ``cell_dest`` of the cycle before, so
+with these two the copies agree whenever ``ing_valid`` or ``ing_commit`` is
+high.
+
+Because xbar_ingress_use rests on a reading of the input buffer, we added a
+larger harness for 97, xbar_ingress_buffer. It holds the ingress and the input
+buffer that it feeds in xbar_top, with every input and reset free, and
+compares every output of both except ``ing_dest``. ``commit_voq`` counts only
+with ``commit``. The register files are replaced by their pins, and the write
+address and data count only while the write enable is high. With the register
+file's model kept in, the miter had 34,492 registers and scorr had not
+finished after 1,500 s. Two readings of the RTL stay unproved: the arbiter uses
+``commit_voq`` only in its ``arrive`` term, together with ``commit``, and the
+register file's model writes nothing while ``wen_in`` is low. The miter of this
+harness adds a third invariant, that the two copies of ``ing_dest`` agree while
+``ing_valid`` or ``ing_commit`` is high. Without the invariants, scorr left 279
+registers and pdr was undecided after 600 s.
+
+====== ==================== ========================================== ======== ===========
+mutant unit                 run                                        time, s  verdict
+====== ==================== ========================================== ======== ===========
+16     xbar_credit_pair     equivalence checker, budget 2,700 s        2,377    no answer
+16     xbar_credit_pair     ``make open-port16``                       195      proved
+16     xbar_credit_pair     ``make open-port16`` with invariants       30       proved
+97     xbar_ingress_use     equivalence checker, budget 3,000 s        2,796    no answer
+97     xbar_ingress_use     ``make open-top97``                        142      proved
+97     xbar_ingress_use     ``make open-top97`` with invariants        11       proved
+97     xbar_ingress_buffer  equivalence checker, budget 600 s          557      no answer
+97     xbar_ingress_buffer  ``make open-top97buffer`` (invariants)     14       proved
+97     xbar_ingress_buffer  scorr and pdr without invariants           600      undecided
+====== ==================== ========================================== ======== ===========
+
+The equivalence checker ran through its make targets in tools/, on one core
+with one thread (``TESTS_THREADS=1``) and the budget of the table
+(``TESTS_EQ_BUDGET``), where the earlier runs had four threads. Each run ended
+without a relation between the registers of the two designs. The times
+of the open tools are wall times of the make target on one core, Yosys
+included. Each target leaves its log in TESTS_DIR/open/NAME (``pdr.log``, or
+``scorr.log`` and ``iprove.log`` where scorr decides alone)::
+
+    proved   xbar_credit_pair with mutant_port16_returned_valid.patch: scorr leaves 934 registers and 21642 gates, then pdr: Property proved.  Time =    95.01 sec
+    proved   xbar_ingress_use with mutant_top97_ing_dest.patch: scorr leaves 240 registers and 6750 gates, then pdr: Property proved.  Time =   131.55 sec
+    proved   xbar_ingress_buffer with mutant_top97_ing_dest.patch: scorr leaves the miter's output constant at 0
+
+Each path was seen to fail on a bad input. Only the first of these is a make
+target. The others were edits of the miters in ``neg``, made for this check
+alone.
+
+=============================================================== ================
+bad input                                                       result
+=============================================================== ================
+``make proof-faults`` (xbar_credit_pair, mutant 97's patch)     differs, frame 3
+xbar_ingress_use, ``ing_dest`` also compared at its own pins    differs, frame 3
+xbar_ingress_use, first invariant without ``cell_store``        differs, frame 2
+xbar_ingress_buffer, ``commit_voq`` compared without ``commit`` differs, frame 4
+=============================================================== ================
+
+The equivalence checker can take hint files that pair registers and state
+invariants, so they could carry the invariants above. The pages that describe
+their form are not installed on this machine, and none of the lines we tried
+was accepted, because each stopped at a register name that the checker did not
+know. No run with hints was made.
+
+The path of 94 (Yosys's equiv passes) was run again with the changed script,
+and still proves 788 of 788 points (``make open-top94``, 309 s).
+
+In short:
+
+* Mutant 16 is proved equal to the RTL at every output of xbar_credit_pair,
+  from a start of zeros, by ABC's scorr and pdr, and again by scorr with the
+  four invariants above. The equivalence checker gave no answer.
+* Mutant 97 is proved equal at every output of xbar_ingress_use and of
+  xbar_ingress_buffer, from a start of zeros, by the same tools. These
+  outputs count ``ing_dest``, ``commit_voq`` and the write pins of the
+  register files only where they are read. It is not equal at the ingress's
+  own pins. The step from xbar_ingress_buffer to the
+  slice rests on the two readings above, which no tool checked. The
+  equivalence checker gave no answer.
+
+Still open:
+
+* No proof starts from an arbitrary power-up followed by a reset, as the
+  equivalence checker's jobs do.
+* The sign-off still counts both mutants as survivors, because its own
+  analysis stops after about a minute. Both levels stay within their bars.
+* ABC's dprove on the miter of 16 with invariants was undecided after 296 s,
+  where scorr alone decides it. We did not look into why.
