@@ -33,7 +33,7 @@ proc location {iterm} {
 
 # Clock port buffers
 # Every port that switches gets a buffer; the flow's port buffering leaves clocks out.
-foreach port {core_clk pclk} {
+foreach port {core_clk pclk test_clk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set box [$bterm getBBox]
@@ -179,7 +179,7 @@ foreach half {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
 # core_clk's, a row below them, so that both arrive alike. In func test_clk is held low.
 # Repair may have buffered the port's net on the way to the partitions; those buffers
 # go once the pins hang on the taps.
-set test_clk [[$block findBTerm test_clk] getNet]
+set test_clk [[[$block findInst test_clk_port_buffer] findITerm Y] getNet]
 set test_pins {}
 set old_test_nets {}
 foreach inst [$block getInsts] {
