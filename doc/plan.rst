@@ -508,7 +508,8 @@ its lane and tx registers at the test_clk pin, behind the partition's own lane
 and tx muxes. The partition is built and signed off with both pins as one
 clock, so the top must deliver them alike. Its test_clk trunk therefore starts
 with a copy of the core_clk test mux, wired to pass test_clk, and is otherwise
-built like core_clk's. Without the copy, test_clk reached the partitions 27 ps
+built like core_clk's. A port buffer on test_clk feeds both muxes and the
+copy, as core_clk's and pclk's do theirs. Without the copy, test_clk reached the partitions 27 ps
 (fast) to 45 ps (slow) early, the mux's own delay, and flat timing in shift
 missed hold by 24 ps. With it the two pins' latest arrivals agree within 2 ps
 at both corners.
