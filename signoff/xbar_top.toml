@@ -53,13 +53,13 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "p*_rx_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "p*_tx_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 

@@ -42,9 +42,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set shift_inputs [all_inputs -no_clocks]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports test_mode]]
 set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports scan_en]]
-foreach port [get_ports p*_tx_clk] {
+foreach port [get_ports {p*_tx_clk p*_rx_rst_n p*_tx_rst_n}] {
     set shift_inputs [lsearch -all -inline -not -exact $shift_inputs $port]
 }
+# The lane and tx reset pins are asynchronous and held while shifting, and
+# keep func's budget, as the partitions' reset pins do.
+set_input_delay 0 -clock test_clk [get_ports {p*_rx_rst_n p*_tx_rst_n}]
 set shift_outputs [all_outputs]
 set shift_edge [at_mean_arrival test_clk]
 set_input_delay {*}$shift_edge -max 3000 $shift_inputs
