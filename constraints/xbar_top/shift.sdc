@@ -46,8 +46,16 @@ foreach port [get_ports {p*_tx_clk p*_rx_rst_n p*_tx_rst_n}] {
     set shift_inputs [lsearch -all -inline -not -exact $shift_inputs $port]
 }
 # The lane and tx reset pins are asynchronous and held while shifting, and
-# keep func's budget, as the partitions' reset pins do.
+# keep func's budget, bound and cut hold check, as the partitions' reset pins
+# do: they reach only synchronizers, whose scan flops take SI while shifting.
 set_input_delay 0 -clock test_clk [get_ports {p*_rx_rst_n p*_tx_rst_n}]
+foreach port {0 1 2 3 4 5 6 7} {
+    foreach reset {rx_rst_n tx_rst_n} {
+        set reset_pin [get_pins u_port${port}/$reset]
+        set_max_delay 700 -ignore_clock_latency -from [get_ports p${port}_$reset] -to $reset_pin -comment "asynchronous reset into the partition"
+        set_false_path -hold -from [get_ports p${port}_$reset] -to $reset_pin -comment "asynchronous reset into the partition, D unused while scan_en is high"
+    }
+}
 set shift_outputs [all_outputs]
 set shift_edge [at_mean_arrival test_clk]
 set_input_delay {*}$shift_edge -max 3000 $shift_inputs
