@@ -234,7 +234,8 @@ shift on the rising edge of test_clk with ``test_mode`` and ``scan_en`` high.
 Lockup flops on the falling edge join clock domains inside a chain and count
 as bits. The scan flops have an inverted output only, so a chain either
 passes its pattern as shifted in or inverts it. The chain trace of the final
-netlists reads:
+netlists (runs xbar_port_final_branch_chains and xbar_top_final_reset_budgets)
+reads:
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts
