@@ -32,3 +32,10 @@ xbar_port_signoff_5,2026-12-20,xbar_port,signoff,64.4,0,17.6,,0,3704.5,e9a686c,S
 xbar_top_signoff_4,2026-12-20,xbar_top,signoff,53.4,0,16.6,,0,8693.4,ce4bc8d,SIGNOFF PASS with --record on xbar_top_final_gates; 29 passed; IR 1.81% VDD 1.88% VSS; 386.5 mW; port skew 18.2 ps
 xbar_top_final_sram_roots,2026-12-20,xbar_top,final,45.3,0,18.8,,0,,89ede64,SRAM drivers fed from a root of their own at each column tap; final parasitics; slow setup and fast hold; core_clk 506.8 ps insertion and 73.3 ps skew slow (51.4 fast); SRAMs 23 to 45 ps ahead of the registers' mean; 71210 cells
 xbar_top_signoff_5,2026-12-20,xbar_top,signoff,71.7,0,17.0,,0,8691.5,89ede64,SIGNOFF PASS with --record on xbar_top_final_sram_roots; 29 passed; IR 1.80% VDD 1.93% VSS; 386.1 mW; port skew 13.8 ps; 73274 placed cells
+xbar_top_chains_by_branch,2026-12-20,xbar_top,final,,,-22.4,,,,9d11553,chains stitched after the tree by clock branch at both levels; test_clk trunk behind a mux copy and three delay buffers; hold buffers top 11406 (5080 on SI) and partition 852 (85 on SI); flat shift hold +12.2 ps slow and -22.4 ps fast (test_clk 33 ps late); delay buffers then taken out
+xbar_port_shift_window,2026-12-21,xbar_port,final,,,,,,,9d11553,window of 45 ps on the core_clk pin in the partition's shift constraints; hold buffers 852 to 3056 and cell area +4.7% at the tree step; view setup at scan_in[0] 196 to 272 ps; top setup -71.8 ps at u_port4/scan_in[0]; dropped
+xbar_top_shift_crossings,2026-12-21,xbar_top,final,32.9,0,16.1,,,,9d11553,mux copy without delay buffers; func crossings' D hold cut in the partition's shift constraints; shift hold target 12 ps at the top; flat timing passes (func +32.9 ps setup and +17.8 ps hold; shift hold +46.1 slow and +16.1 fast); hold buffers top 9078 (4197 on SI) and partition 828 (86 on SI)
+xbar_top_hold_missed_only,2026-12-21,xbar_top,final,32.9,0,14.2,,,,6504fc6,as xbar_top_shift_crossings with the top's hold repair kept to the ends that miss its margin; hold buffers top 2730 (412 on SI; 750 on SRAM inputs); flat timing passes (func +32.9 ps setup and +14.2 ps hold fast; shift hold +46.1 slow and +14.2 fast); Gray buses 161.1 and 12.3 ps; core_clk 505.2 ps and 82.5 ps skew slow; 20 chains flushed
+xbar_port_final_branch_chains,2026-12-21,xbar_port,final,58.8,0,18.6,,0,3659.7,69e25e1,make signoff from a clean clone on twelve threads; chains by clock branch; shift crossings' D hold cut and reset pins at func's budget; 22237 cells; 829 hold buffers (88 on SI)
+xbar_port_signoff_6,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,69e25e1,SIGNOFF PASS with --record in make signoff from a clean clone; 26 passed; IR 0.39%; 11.37 mW; 45 minutes at -j 14
+xbar_top_final_reset_budgets,2026-12-21,xbar_top,final,,,,,,,8c9df15,top rebuilt from its tree step in the clean clone after the port buffer on test_clk and the reset budgets in shift; 2465 hold buffers (395 on SI; 603 on SRAM inputs); flat timing passes (func +56.2 ps setup and +12.6 ps hold; shift hold +44.9 slow and +7.5 fast); core_clk 519.6 ps and 78.4 ps skew slow; Gray buses 161.1 and 12.1 ps; 20 chains flushed

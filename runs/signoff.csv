@@ -1,18 +1,18 @@
 name,figure,value
 xbar_port,bench_throughput_pct,99.32
-xbar_port,cell_area_um2,3704.5
+xbar_port,cell_area_um2,3659.67
 xbar_port,core_area_um2,6528.11
 xbar_port,die_area_um2,6902.76
-xbar_port,excepted_endpoints,2458
-xbar_port,exceptions,23
-xbar_port,hold_slack_ns,0.017555
+xbar_port,excepted_endpoints,6531
+xbar_port,exceptions,33
+xbar_port,hold_slack_ns,0.018612
 xbar_port,max_delays_ns,0.7
 xbar_port,period_ns,0.888
-xbar_port,power_mw,11.2046
-xbar_port,setup_slack_ns,0.064356
+xbar_port,power_mw,11.3713
+xbar_port,setup_slack_ns,0.058837
 xbar_port,synth_cells,19561
 xbar_port,timed_endpoints,22112
-xbar_port,wire_length_um,121366
+xbar_port,wire_length_um,122668
 xbar_top,bench_throughput_pct,99.32
 xbar_top,cell_area_um2,8691.46
 xbar_top,core_area_um2,136054
