@@ -39,3 +39,4 @@ xbar_top_hold_missed_only,2026-12-21,xbar_top,final,32.9,0,14.2,,,,6504fc6,as xb
 xbar_port_final_branch_chains,2026-12-21,xbar_port,final,58.8,0,18.6,,0,3659.7,69e25e1,make signoff from a clean clone on twelve threads; chains by clock branch; shift crossings' D hold cut and reset pins at func's budget; 22237 cells; 829 hold buffers (88 on SI)
 xbar_port_signoff_6,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,69e25e1,SIGNOFF PASS with --record in make signoff from a clean clone; 26 passed; IR 0.39%; 11.37 mW; 45 minutes at -j 14
 xbar_top_final_reset_budgets,2026-12-21,xbar_top,final,,,,,,,8c9df15,top rebuilt from its tree step in the clean clone after the port buffer on test_clk and the reset budgets in shift; 2465 hold buffers (395 on SI; 603 on SRAM inputs); flat timing passes (func +56.2 ps setup and +12.6 ps hold; shift hold +44.9 slow and +7.5 fast); core_clk 519.6 ps and 78.4 ps skew slow; Gray buses 161.1 and 12.1 ps; 20 chains flushed
+xbar_top_signoff_6,2026-12-21,xbar_top,signoff,,,,,,,8c9df15,FAIL: static drop on VSS 2.28% (at most 2) at clkbuf_leaf_8_core_clk_gates0_out beside an SRAM pair; slack 36 of 36 and 17 other checks passed; drc and mutants had not ended when the session stopped; no verdict line

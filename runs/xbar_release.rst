@@ -52,7 +52,21 @@ rebuilt the top from its clock tree step in 6 minutes, and then ran, side by
 side, ``signoff run signoff/xbar_top.toml --record -j 12`` and the project's
 own checks, four at a time, followed by the targets.
 
-The top's sign-off run 6 had not finished when this record was written.
+The top's sign-off failed one check, the static drop on VSS::
+
+    FAIL  ir           1 of 2 items passed, 2243 s
+            fail drop/VSS: 2.2844 % (at most 2), 16 mV at clkbuf_leaf_8_core_clk_gates0_out (102.33, 173.34)
+
+The worst point is a leaf buffer that the tree builder placed below a clock
+gate root, beside an SRAM pair, where the rails are cut to the channel's
+width. Run 3 failed the same way at the SRAM clock drivers, which were then
+moved out of the pairs' channels; the leaf buffers need the same keep-out.
+Every other check that had ended by the end of the session passed: design,
+size, structure, placement, crossings, grid, equiv, rtl, bench, macros,
+parasitics, electrical, slack (36 of 36), corners, lvs, coverage, power and
+gatesim. drc, mutants and the later checks had not ended, and the run was
+stopped with the session, so it has no verdict line and the top's figures
+below are the flow's and the project's own.
 
 The project's own checks on these layouts (partition xbar_port_final_branch_chains,
 top xbar_top_final_reset_budgets)::
