@@ -63,8 +63,8 @@ width. Run 3 failed the same way at the SRAM clock drivers, which were then
 moved out of the pairs' channels; the leaf buffers need the same keep-out.
 Every other check that had ended by the end of the session passed: design,
 size, structure, placement, crossings, grid, equiv, rtl, bench, macros,
-parasitics, electrical, slack (36 of 36), corners, lvs, coverage, power and
-gatesim. drc, mutants and the later checks had not ended, and the run was
+parasitics, electrical, slack (36 of 36), corners, lvs, coverage, power,
+gatesim, routing, exceptions, clocks, constrained and sdc. drc, mutants and the later checks had not ended, and the run was
 stopped with the session, so it has no verdict line and the top's figures
 below are the flow's and the project's own.
 
