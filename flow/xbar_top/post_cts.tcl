@@ -80,6 +80,81 @@ foreach name [lsort [array names sram_pins]] {
   $driver setPlacementStatus PLACED
   $driver setDoNotTouch 1
 }
+# Clock buffers on the rails' open ends
+# A row beside an SRAM ends at its halo, and the rails of such a row past its last VSS
+# strap are fed from one side only. In a pair's channel one strap serves the whole
+# 8.6 um width. A clock buffer switches every cycle, and two leaf buffers 5 um past the
+# channel's strap dropped VSS by 16 mV, 2.28% (top sign-off run 6). Each clock buffer
+# on such an open end, more than 1 um from the strap, moves onto the strap, and the
+# legalizer then finds it a site. Clock gates stay where the tree put them.
+set straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach sbox [$swire getWires] {
+    if { ![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5" } {
+      lappend straps [list [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }] [$sbox yMin] [$sbox yMax]]
+    }
+  }
+}
+array unset row_spans
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans([$box yMin]) [list [$box xMin] [$box xMax]]
+}
+set reach [ord::microns_to_dbu 1.0]
+set moved 0
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      set clock_cell 1
+    }
+  }
+  if { !$clock_cell } {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { ![info exists row_spans($y)] } {
+    continue
+  }
+  set span ""
+  foreach candidate $row_spans($y) {
+    if { $centre >= [lindex $candidate 0] && $centre <= [lindex $candidate 1] } {
+      set span $candidate
+    }
+  }
+  if { $span eq "" } {
+    continue
+  }
+  set left ""
+  set right ""
+  foreach strap $straps {
+    lassign $strap x y0 y1
+    if { $y0 > $y || $y1 < [$box yMax] || $x < [lindex $span 0] || $x > [lindex $span 1] } {
+      continue
+    }
+    if { $x <= $centre && ($left eq "" || $x > $left) } { set left $x }
+    if { $x >= $centre && ($right eq "" || $x < $right) } { set right $x }
+  }
+  if { $left ne "" && $right ne "" } {
+    continue
+  }
+  if { $left eq "" && $right eq "" } {
+    utl::warn FLW 4 "no VSS strap crosses the row of clock cell [$inst getName]"
+    continue
+  }
+  set strap [expr { $left ne "" ? $left : $right }]
+  if { abs($centre - $strap) > $reach } {
+    $inst setLocation [expr { $strap - ([$box xMax] - [$box xMin]) / 2 }] $y
+    incr moved
+  }
+}
+puts "Clock buffers moved onto the VSS strap of an open rail end: $moved"
+
 # Scan chains
 # The top's chains take scan bits 16 to 19, after the partitions' bits 0 to 15.
 # They are stitched once every flop hangs on its clock gate or leaf, so that each
