@@ -80,13 +80,25 @@ foreach name [lsort [array names sram_pins]] {
   $driver setPlacementStatus PLACED
   $driver setDoNotTouch 1
 }
+# Scan chains
+# The top's chains take scan bits 16 to 19, after the partitions' bits 0 to 15.
+# They are stitched once every flop hangs on its clock gate or leaf, so that each
+# chain keeps the flops of one clock branch together. core_clk's flops are the
+# home domain, named by the test mux output behind the trunk.
+source $::env(XBAR_SCAN_TCL)
+set home [scan::clock_root [[[$block findInst u_port0] findITerm core_clk] getNet]]
+scan::stitch 4 [$home getName] DFFLQNx1_ASAP7_75t_L 16 1
+
+detailed_placement
+
 # Clock buffers on the rails' open ends
 # A row beside an SRAM ends at its halo, and the rails of such a row past its last VSS
 # strap are fed from one side only. In a pair's channel one strap serves the whole
 # 8.6 um width. A clock buffer switches every cycle, and two leaf buffers 5 um past the
 # channel's strap dropped VSS by 16 mV, 2.28% (top sign-off run 6). Each clock buffer
 # on such an open end, more than 1 um from the strap, moves onto the strap, and the
-# legalizer then finds it a site. Clock gates stay where the tree put them.
+# legalizer then finds it a site. Clock gates stay where the tree put them. This runs
+# on legal rows, since the SRAM drivers above take theirs only from the legalizer.
 set straps {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach sbox [$swire getWires] {
@@ -118,16 +130,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set y [$box yMin]
   set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  if { ![info exists row_spans($y)] } {
-    continue
-  }
   set span ""
-  foreach candidate $row_spans($y) {
-    if { $centre >= [lindex $candidate 0] && $centre <= [lindex $candidate 1] } {
-      set span $candidate
+  if { [info exists row_spans($y)] } {
+    foreach candidate $row_spans($y) {
+      if { $centre >= [lindex $candidate 0] && $centre <= [lindex $candidate 1] } {
+        set span $candidate
+      }
     }
   }
   if { $span eq "" } {
+    utl::warn FLW 5 "clock cell [$inst getName] stands on no row"
     continue
   }
   set left ""
@@ -154,16 +166,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock buffers moved onto the VSS strap of an open rail end: $moved"
-
-# Scan chains
-# The top's chains take scan bits 16 to 19, after the partitions' bits 0 to 15.
-# They are stitched once every flop hangs on its clock gate or leaf, so that each
-# chain keeps the flops of one clock branch together. core_clk's flops are the
-# home domain, named by the test mux output behind the trunk.
-source $::env(XBAR_SCAN_TCL)
-set home [scan::clock_root [[[$block findInst u_port0] findITerm core_clk] getNet]]
-scan::stitch 4 [$home getName] DFFLQNx1_ASAP7_75t_L 16 1
-
 detailed_placement
 estimate_parasitics -placement
 
