@@ -663,6 +663,14 @@ Each SRAM counts 2 mW (2.9 mA at 0.7 V), and a port's four SRAMs draw about
 logic's power comes from the workload run's activity. Strap widths and pitches
 are planned estimates, and the first drop analysis sets them.
 
+A row beside an SRAM ends at the SRAM's halo, and its rails past the last M5
+strap are fed from one side only. In a pair's channel one strap pair serves
+the whole 8.6 um width. Clock buffers switch every cycle, so none stands more
+than 1 um past such a strap: after the tree the flow moves each one onto it,
+the SRAMs' clock drivers included. Top sign-off run 6 failed at 2.28% on VSS
+with two leaf buffers 5 um past a channel's strap. Clock gates stay where the
+tree puts them.
+
 Clock tree
 ----------
 

@@ -40,3 +40,5 @@ xbar_port_final_branch_chains,2026-12-21,xbar_port,final,58.8,0,18.6,,0,3659.7,6
 xbar_port_signoff_6,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,69e25e1,SIGNOFF PASS with --record in make signoff from a clean clone; 26 passed; IR 0.39%; 11.37 mW; 45 minutes at -j 14
 xbar_top_final_reset_budgets,2026-12-21,xbar_top,final,,,,,,,8c9df15,top rebuilt from its tree step in the clean clone after the port buffer on test_clk and the reset budgets in shift; 2465 hold buffers (395 on SI; 603 on SRAM inputs); flat timing passes (func +56.2 ps setup and +12.6 ps hold; shift hold +44.9 slow and +7.5 fast); core_clk 519.6 ps and 78.4 ps skew slow; Gray buses 161.1 and 12.1 ps; 20 chains flushed
 xbar_top_signoff_6,2026-12-21,xbar_top,signoff,,,,,,,8c9df15,FAIL: static drop on VSS 2.28% (at most 2) at clkbuf_leaf_8_core_clk_gates0_out beside an SRAM pair; slack 36 of 36 and 17 other checks passed; drc and mutants had not ended when the session stopped; no verdict line
+xbar_top_final_rail_ends,2026-12-21,xbar_top,final,,,,,,,9f3577b,as xbar_top_final_reset_budgets with the clock buffers on a rail's open end moved onto its VSS strap after the tree (65 moved); rebuilt from its tree step in the clone of run 6; no clock buffer left more than 1.5 um past the last strap of a rail fed from one side (174 clock gates are)
+xbar_top_ir_rail_ends,2026-12-21,xbar_top,signoff,,,,,,,9f3577b,signoff run --only ir on xbar_top_final_rail_ends: PASS; VSS 1.79% and VDD 1.72% (at most 2); worst points now the SRAMs' own supply pins (u_output_buffer7.u_ram.u_low 12.5 mV); 1898 s
