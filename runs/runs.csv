@@ -42,3 +42,7 @@ xbar_top_final_reset_budgets,2026-12-21,xbar_top,final,,,,,,,8c9df15,top rebuilt
 xbar_top_signoff_6,2026-12-21,xbar_top,signoff,,,,,,,8c9df15,FAIL: static drop on VSS 2.28% (at most 2) at clkbuf_leaf_8_core_clk_gates0_out beside an SRAM pair; slack 36 of 36 and 17 other checks passed; drc and mutants had not ended when the session stopped; no verdict line
 xbar_top_final_rail_ends,2026-12-21,xbar_top,final,,,,,,,9f3577b,as xbar_top_final_reset_budgets with the clock buffers on a rail's open end moved onto its VSS strap after the tree (65 moved); rebuilt from its tree step in the clone of run 6; no clock buffer left more than 1.5 um past the last strap of a rail fed from one side (174 clock gates are)
 xbar_top_ir_rail_ends,2026-12-21,xbar_top,signoff,,,,,,,9f3577b,signoff run --only ir on xbar_top_final_rail_ends: PASS; VSS 1.79% and VDD 1.72% (at most 2); worst points now the SRAMs' own supply pins (u_output_buffer7.u_ram.u_low 12.5 mV); 1898 s
+xbar_port_final_release,2026-12-21,xbar_port,final,58.8,0,18.6,,0,3659.7,9f3577b,make signoff from a clean clone on twelve threads (release 1.0); same layout as xbar_port_final_branch_chains; 22237 cells; 829 hold buffers (88 on SI)
+xbar_port_signoff_7,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,9f3577b,SIGNOFF PASS with --record in make signoff from a clean clone; 26 passed; IR 0.39%; 11.37 mW
+xbar_top_final_release,2026-12-21,xbar_top,final,84.8,0,16.1,,0,8041.6,9f3577b,make signoff from a clean clone on twelve threads (release 1.0); 65 clock buffers moved onto their rail's VSS strap; 63268 cells; 2679 hold buffers (379 on SI; 614 on SRAM inputs); flat timing passes (func +56.2 ps setup and +17.4 ps hold; shift hold +44.9 slow and +11.1 fast); core_clk 520.8 ps and 78.0 ps skew slow; Gray buses 161.1 and 12.1 ps; 20 chains flushed
+xbar_top_signoff_7,2026-12-21,xbar_top,signoff,84.8,0,16.1,,0,8041.6,9f3577b,SIGNOFF PASS with --record in make signoff from a clean clone; 28 passed; IR 1.73% VDD and 1.82% VSS; 386.99 mW; own checks and handoff (22 of 22) passed in the same command; 122 minutes on twelve threads and -j 12
