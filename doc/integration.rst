@@ -10,9 +10,10 @@ its own M8 and M9 mesh. The cell format, the credit rules and the registers
 are in the interface document, and the reasons for the design are in the
 plan.
 
-Unless a figure names another run, it is read from the final layouts of runs
-xbar_port_final_slvt (the partition) and xbar_top_final_sram_roots (the
-slice), which passed sign-off in partition run 5 and top run 5.
+Unless a figure names another run, it is read from the final layouts of
+release 1.0, runs xbar_port_final_release (the partition) and
+xbar_top_final_release (the slice), which passed sign-off in partition and top
+sign-off run 7 (runs/xbar_release.rst).
 
 Hand-off views
 --------------
@@ -20,9 +21,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels into ``build/handoff/xbar_port``
 and ``build/handoff/xbar_top``, from the final layouts, and then reads each view
 back in the layout tool and checks it against the RTL's ports. On the layouts
-named above the check passed all 22 of its items, and the target took 13
-minutes on two threads from an empty hand-off folder. The views are not
-committed.
+named above the check passed all 22 of its items, and the target took under
+3 minutes on two threads from an empty hand-off folder, beside the other own
+checks of that run. The views are not committed.
 
 =================================== ========================================================
 file                                content
@@ -108,12 +109,12 @@ driving each input and 10 fF on each output.
 clock           period   entry                                 uncertainty   insertion, slow / fast
                                                                 setup, hold
 =============== ======== ===================================== ============= ===========================
-``core_clk``    0.888 ns west edge at the southwest corner     25, 8 ps      507 / 356 ps
-``pN_rxL_clk``  2.0 ns   lane pin, any phase, one frequency    50, 8 ps      at most 189 / 118 ps
+``core_clk``    0.888 ns west edge at the southwest corner     25, 8 ps      521 / 368 ps
+``pN_rxL_clk``  2.0 ns   lane pin, any phase, one frequency    50, 8 ps      at most 189 / 119 ps
                          per port
-``pN_tx_clk``   2.0 ns   lane pin between tx lanes 1 and 2     50, 8 ps      at most 155 / 95 ps
-``pclk``        10 ns    west edge at the southwest corner     300, 8 ps     379 / 272 ps
-``test_clk``    10 ns    west edge, shift only, held low in    300, 8 ps     527 / 365 ps
+``pN_tx_clk``   2.0 ns   lane pin between tx lanes 1 and 2     50, 8 ps      at most 152 / 93 ps
+``pclk``        10 ns    west edge at the southwest corner     300, 8 ps     379 / 274 ps
+``test_clk``    10 ns    west edge, shift only, held low in    300, 8 ps     571 / 391 ps
                          func
 =============== ======== ===================================== ============= ===========================
 
@@ -199,7 +200,7 @@ A budget counted from the registers' mean clock arrival is written in the
 hand-off constraints with a ``-reference_pin``, a register clock pin near the
 mean at both corners, so the budget moves with the slice's own insertion
 delay. Sign-off also holds the registers on these port paths within 44.4 ps of
-the mean arrival, and top run 5 found them within 13.8 ps. The timing derates
+the mean arrival, and top sign-off run 7 found them within 17.1 ps. The timing derates
 are 5% on cells and nets, early and late, and 10% on the SRAMs, which have a
 typical view only.
 
@@ -217,8 +218,8 @@ are the partition's supply pins.
 
 The specification limits the static drop to 3% per rail, and we share it as
 1% inside the partition and 2% in the top, both counted from the bump points.
-At the plan's 0.7 V that is 7 mV and 14 mV. The partition read 0.40% (partition
-run 5), and the top 1.80% on VDD and 1.93% on VSS (top run 5), with 386.1 mW
+At the plan's 0.7 V that is 7 mV and 14 mV. The partition read 0.39%, and
+the top 1.73% on VDD and 1.82% on VSS (sign-off run 7), with 387.0 mW
 on the workload and 2 mW counted for each SRAM. The split uses the whole 3%,
 so the slice leaves nothing for the parent: the bumps must hold the nominal
 supply, and any drop in the package or in a chip grid ahead of the bumps must
@@ -234,7 +235,7 @@ shift on the rising edge of test_clk with ``test_mode`` and ``scan_en`` high.
 Lockup flops on the falling edge join clock domains inside a chain and count
 as bits. The scan flops have an inverted output only, so a chain either
 passes its pattern as shifted in or inverts it. The chain trace of the final
-netlists (runs xbar_port_final_branch_chains and xbar_top_final_reset_budgets)
+netlists (runs xbar_port_final_release and xbar_top_final_release)
 reads:
 
 ============== ========================== ======= ========= =========
@@ -279,7 +280,7 @@ Limits of the views
   nothing over the slice. The partition's abstract obstructs M1 to M6, and
   its supply pins are its M6 straps.
 * Sign-off checked DRC on 287 of the slice's 1,431 windows and 36 of the
-  partition's 72 (top run 5, partition run 5), and its LVS traced metal and
+  partition's 72 (sign-off run 7), and its LVS traced metal and
   vias without extracting devices. The GDS is therefore checked as far as
   that and no further.
 * Timed from the hand-off netlist, parasitics and shift constraints, the
@@ -301,10 +302,11 @@ Known limitations and open items
   that times shift flat must cut them as well.
 * Timing into and out of the SRAMs is typical-only, as above.
 * DRC was run on sampled windows and LVS on metal only, as above.
-* Two mutants of the sign-off draws survive without a proof: 97 of the top's
-  control draw (``ing_dest`` held between cells, stuck at 1) and 16 of the
-  partition's (``u_ingress.returned_valid`` stuck at 1). Both proofs were
-  undecided (runs/function_closure.rst).
+* Two mutants of the sign-off draws survive: 97 of the top's control draw
+  (``ing_dest`` held between cells, stuck at 1) and 16 of the partition's
+  (``u_ingress.returned_valid`` stuck at 1). The equivalence checker gave no
+  answer on either. The open tools proved both equal to the RTL at harnesses,
+  97 only where the input buffer reads ``ing_dest`` (runs/function_closure.rst).
 * The bench's runs take 54 to 60 s, over the 40 s that the test plan aims at.
 * A single flow from one input to one output gets about a sixth of the line
   rate, since its VOQ holds four credits (the plan, VOQ loop budget).

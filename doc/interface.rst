@@ -296,9 +296,10 @@ The chains shift on the rising edge of test_clk with ``test_mode`` and
 ``scan_en`` high. Lockup flops on the falling edge join clock domains inside a
 chain and count as bits. The scan flops have only an inverted output, so a
 chain either passes its pattern as shifted in or inverts it, as the table
-gives. These are the chains of the final layouts of runs
-xbar_port_final_branch_chains and xbar_top_final_reset_budgets, as the chain
-trace reads them. Each chain keeps the flops of one clock branch together.
+gives. These are the chains of the final layouts of release 1.0, runs
+xbar_port_final_release and xbar_top_final_release, as the chain trace reads
+them; runs xbar_port_final_branch_chains and xbar_top_final_reset_budgets
+have the same chains. Each chain keeps the flops of one clock branch together.
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts

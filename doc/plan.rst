@@ -764,9 +764,9 @@ insertion delay is 507 ps against 600, and its skew over all flops and SRAMs
 Every SRAM comes 23 to 45 ps ahead of the top's registers' mean (479 ps),
 34 ps on average, inside the window derived above but short of its middle: a
 root one buffer ahead of the register roots gives that much. On the layout of
-run xbar_top_final_reset_budgets, built the same way, the SRAMs come 28 to
-53 ps ahead, 40 ps on average, and core_clk's insertion is 520 ps with 78 ps
-of skew at the slow corner. A root on the H's halves, one buffer further
+run xbar_top_final_release (release 1.0), built the same way, the SRAMs come
+28 to 49 ps ahead, 39 ps on average, and core_clk's insertion is 521 ps with
+78 ps of skew at the slow corner (the clock table). A root on the H's halves, one buffer further
 ahead, would by the same stage delays put the SRAMs about 105 ps before the
 latest registers, over the skew limit; that was estimated, not built. Hold
 into the SRAMs is met by repair.
