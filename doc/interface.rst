@@ -313,27 +313,50 @@ chains         path                       flops   lockups   inverts
 Registers
 ---------
 
-APB accesses are 32 bits wide. Counters are 16 bits, stop at 16'hFFFF, and
-are cleared by a write of any value.
+APB accesses are 32 bits wide. Each port has seven event counters of 32 bits
+that count up from zero after a core reset, wrap from 32'hFFFF_FFFF to zero,
+and are never cleared by an access. A write to a counter is taken and
+ignored. A read returns the count as it stood at the start of the core cycle
+in which the access is applied, so an event that reaches the counter in that
+cycle is in the next read.
 
 ============= ========= ====== ===========================================================
 address       name      access meaning
 ============= ========= ====== ===========================================================
-0x000         ID        RO     32'h5842_0001
+0x000         ID        RO     32'h5842_0002 (release 1.1)
 0x004         LC_CREDIT RW     [7:0] line card receive credits, reset 32
 0x008         STATUS    RO     [7:0] deskew locked, [15:8] resync in progress, by port
-0x100 + 0x20N RX_CELLS  RW1C   port N data cells committed
-0x104 + 0x20N TX_CELLS  RW1C   port N data cells sent
-0x108 + 0x20N CRC_ERR   RW1C   port N cells dropped for CRC-32
-0x10C + 0x20N HDR_ERR   RW1C   port N cells dropped for the header check
-0x110 + 0x20N VOQ_DROP  RW1C   port N data cells dropped for a full VOQ
-0x114 + 0x20N LOST      RW1C   port N sent-count gaps recovered
-0x118 + 0x20N LANE_ERR  RW1C   port N lane overflows and markers out of line, while locked
+0x100 + 0x20N RX_CELLS  RO     port N data cells committed
+0x104 + 0x20N TX_CELLS  RO     port N data cells sent
+0x108 + 0x20N CRC_ERR   RO     port N cells dropped for CRC-32
+0x10C + 0x20N HDR_ERR   RO     port N cells dropped for the header check
+0x110 + 0x20N VOQ_DROP  RO     port N data cells dropped for a full VOQ
+0x114 + 0x20N LOST      RO     port N sent-count gaps recovered
+0x118 + 0x20N LANE_ERR  RO     port N lane overflows and markers out of line, while locked
 0x11C + 0x20N RESERVED  RO     0
 ============= ========= ====== ===========================================================
 
-RW1C here means that any write clears the counter. Other addresses below
-0x200 read 0; an address of 0x200 or above gives ``apb_pslverr``.
+Other addresses below 0x200 read 0 and ignore writes; an address of 0x200 or
+above gives ``apb_pslverr``.
+
+Software reads a rate as the difference of two reads of a counter, taken
+modulo 2^32, divided by the time between them. It needs no clear, and no
+event is lost or counted twice between two reads, whatever the timing of the
+accesses against the events. Each counter takes at most one event a cell
+time (8.03 ns at line rate), so 32 bits wrap after 2^32 events, 34.5 s at
+line rate, and a poll every 30 s or faster never misses a wrap. The error
+counters have the same width as the cell counters because a failing link can
+raise them on every cell. A core reset sets every counter to zero, and
+software that sees a count fall takes the last value read before it as lost.
+
+ID[31:16] reads 16'h5842 (the characters XB) and ID[15:0] the release.
+
+======= ============== ===============================================================
+release ID             counters
+======= ============== ===============================================================
+1.0     32'h5842_0001  16 bits, stop at 16'hFFFF, cleared by any write
+1.1     32'h5842_0002  32 bits, wrap, not cleared by an access
+======= ============== ===============================================================
 
 Meeting requests
 ----------------
@@ -352,13 +375,21 @@ VOQ write and read of one slot                  cannot happen: the ingress write
                                                 only after ``voq_free``
 output buffer written and read in one cycle     both happen; they are different cells
                                                 (read of a whole cell only)
-APB write that clears a counter, and an event   the write wins; the event is not counted
-in the same cycle
+APB write to a counter and an event in the     the write is ignored; the event is counted
+same cycle
 APB read of a counter and an event in the same  the read returns the value before the
-cycle                                           event
+cycle                                           event, and the next read counts it
+back-to-back reads of one counter               each returns the count at its own core
+                                                cycle; no event is lost or counted twice
 core reset during an APB access                 the access waits and completes after the
                                                 reset (a write is applied to the reset
-                                                registers)
+                                                registers, a read returns the count
+                                                since the reset)
+core reset as a counter read completes          the read returns the count before the
+                                                reset, or that value with some bits
+                                                cleared (the read data register is
+                                                reset under the pclk side's sample);
+                                                every count is lost with the reset
 APB reset during an access                      the access is abandoned; a write may or
                                                 may not have taken effect
 rx reset during a cell                          the partial cell is abandoned (never

@@ -153,5 +153,32 @@ class ScenarioTest(unittest.TestCase):
         self.assertTrue(faults)
 
 
+class RegisterTest(unittest.TestCase):
+    def test_counter_wraps_at_32_bits(self):
+        stats = model.Stats()
+        stats.counters[("rx_cell", 3)] = model.COUNTER_MOD + 5
+        self.assertEqual(stats.read("rx_cell", 3), 5)
+
+    def test_reads_add_up_across_a_wrap(self):
+        stats = model.Stats()
+        stats.counters[("tx_cell", 0)] = model.COUNTER_MOD - 2
+        first = stats.read("tx_cell", 0)
+        for _ in range(7):
+            stats.count("tx_cell", 0)
+        second = stats.read("tx_cell", 0)
+        self.assertEqual((second - first) % model.COUNTER_MOD, 7)
+
+    def test_core_reset_clears_counters(self):
+        slice_model = model.Slice(seed=3)
+        slice_model.run(3000)
+        self.assertGreater(slice_model.stats.read("rx_cell", 0), 0)
+        slice_model.core_reset()
+        self.assertEqual(slice_model.stats.read("rx_cell", 0), 0)
+
+    def test_no_register_for_internal_counts(self):
+        with self.assertRaises(KeyError):
+            model.Stats().read("resync_drop", 0)
+
+
 if __name__ == "__main__":
     unittest.main()

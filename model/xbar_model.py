@@ -15,6 +15,11 @@ BUFFER_CELLS = 32
 COUNT_MOD = 16
 LC_COUNT_MOD = 256
 
+# Registers as software reads them (interface document, Registers)
+ID_VALUE = 0x5842_0002
+COUNTER_MOD = 1 << 32
+COUNTER_NAMES = ("rx_cell", "tx_cell", "crc_error", "hdr_error", "voq_drop", "lost_cell", "lane_error")
+
 CORE_PS = 888
 LANE_PS = 2000
 SLOT_LANE_CYCLES = 4
@@ -41,12 +46,24 @@ def mod(value, modulus=COUNT_MOD):
 class Stats:
     def __init__(self):
         self.counters = collections.Counter()
+        self.at_reset = collections.Counter()
 
     def count(self, name, port):
         self.counters[(name, port)] += 1
 
     def total(self, name):
         return sum(value for (key, _), value in self.counters.items() if key == name)
+
+    # The registers run free from the last core reset and wrap at 32 bits, and
+    # no access clears them, so software takes differences of reads. The
+    # totals above still span resets, for the scenarios' checks.
+    def read(self, name, port):
+        if name not in COUNTER_NAMES:
+            raise KeyError(name)
+        return (self.counters[(name, port)] - self.at_reset[(name, port)]) % COUNTER_MOD
+
+    def core_reset(self):
+        self.at_reset = collections.Counter(self.counters)
 
 
 class LineCard:
@@ -420,6 +437,7 @@ class Slice:
         return "no_echo_wait" in self.legacy or self.cycle - port.wait_start >= ECHO_WAIT
 
     def core_reset(self):
+        self.stats.core_reset()
         for port in self.ports:
             port.reset_counts()
             port.synced = False
