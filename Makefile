@@ -15,6 +15,7 @@ all: place-xbar_port place-xbar_top
 
 -include tools/flow.mk
 -include tools/top.mk
+-include tools/eco.mk
 -include tools/scan.mk
 -include tools/reports.mk
 -include tools/handoff.mk
@@ -38,16 +39,16 @@ cpu_count = $(shell echo $(1) | awk -F- '{ print ($$2 == "" ? 1 : $$2 - $$1 + 1)
 # too, since the bench tests the partition where it stands.
 ci-function: ci-function-top ci-coverage ci-mutants ci-function-port
 
-ci-function-top:
-	taskset -c $(CI_BENCH_CPUS) signoff run signoff/xbar_top.toml --only lock,design,bench \
+ci-function-top: eco-src
+	taskset -c $(CI_BENCH_CPUS) signoff run signoff/xbar_top_eco.toml --only lock,design,bench \
 		-j $(call cpu_count,$(CI_BENCH_CPUS)) --out $(BUILD)/ci/xbar_top.function
 
-ci-coverage:
-	taskset -c $(CI_COVERAGE_CPUS) signoff run signoff/xbar_top.toml --only coverage \
+ci-coverage: eco-src
+	taskset -c $(CI_COVERAGE_CPUS) signoff run signoff/xbar_top_eco.toml --only coverage \
 		-j $(call cpu_count,$(CI_COVERAGE_CPUS)) --out $(BUILD)/ci/xbar_top.coverage
 
-ci-mutants:
-	taskset -c $(CI_MUTANT_CPUS) signoff run signoff/xbar_top.toml --only mutants \
+ci-mutants: eco-src
+	taskset -c $(CI_MUTANT_CPUS) signoff run signoff/xbar_top_eco.toml --only mutants \
 		-j $(call cpu_count,$(CI_MUTANT_CPUS)) --out $(BUILD)/ci/xbar_top.mutants
 
 ci-function-port:
@@ -79,23 +80,66 @@ ci-layout-top: ci-layout-port ci-layout-synth-top
 	$(MAKE) $(CI_LAYOUT) ci-floorplan early-xbar_top
 
 ci:
+	$(MAKE) --no-print-directory eco-src
 	$(MAKE) -j 9 --output-sync=target ci-model ci-mutants ci-function-top ci-coverage ci-function-port \
 		ci-layout-port-checks ci-layout-top
 
-# From a clean checkout: both levels to GDS, sign-off of the partition, then
-# of the top (which needs the partition's run), then the own checks, the
-# reports and the hand-off views. Every step runs even when one before it fails.
+# From a clean checkout: the partition and the top of release 1.0 to their
+# routed layouts, the ECO of release 1.1 on the top (tools/eco.mk) and its GDS,
+# sign-off of the partition, then of the ECO'd top (which needs the
+# partition's run), then the own checks, the ECO's proofs, the reports and the
+# hand-off views. Every step runs even when one before it fails.
 signoff:
 	$(MAKE) final-xbar_port
 	$(MAKE) views-xbar_port VIEWS_FROM=final
-	$(MAKE) final-xbar_top
+	$(MAKE) final-eco-xbar_top
 	status=0; \
 	signoff run signoff/xbar_port.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port || status=1; \
-	signoff run signoff/xbar_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
+	signoff run signoff/xbar_top_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
 	$(MAKE) -k -j 4 scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
+		eco-points equivalence-eco compare-release-port test-compare-release \
 		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
 	exit $$status
+
+# The partition of release 1.0, rebuilt from its own commit at the same thread
+# count, against this checkout's: the partition's sign-off inputs, its layout
+# and its views must be the same files.
+RELEASE_BASE ?= 9f3577b
+RELEASE_BASE_DIR := $(BUILD)/release_base
+PORT_COMPARED := xbar_port/synth/xbar_port.v xbar_port/final/xbar_port.def xbar_port/final/xbar_port.gds \
+	xbar_port/final/xbar_port.v xbar_port/results/asap7/xbar_port/base/6_final.spef xbar_port/views/xbar_port.lef \
+	xbar_port/views/xbar_port_slow.lib xbar_port/views/xbar_port_fast.lib xbar_port/views/xbar_port_typical.lib
+
+.PHONY: compare-release-port
+compare-release-port:
+	rm -rf $(RELEASE_BASE_DIR)
+	mkdir -p $(RELEASE_BASE_DIR)
+	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR) final-xbar_port THREADS=$(THREADS) CPUS=$(CPUS) \
+		> $(RELEASE_BASE_DIR)/build.log 2>&1
+	$(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR) views-xbar_port VIEWS_FROM=final THREADS=$(THREADS) CPUS=$(CPUS) \
+		>> $(RELEASE_BASE_DIR)/build.log 2>&1
+	$(PYTHON) scripts/compare_release.py --base $(RELEASE_BASE_DIR) --build $(BUILD) --built $(PORT_COMPARED) \
+		--built-dirs xbar_port/inputs --out $(BUILD)/reports/compare_release_port.txt \
+		--may-differ "doc/plan.rst=the slice's specification, whose edits since 1.0 are on the top alone" \
+		"model/xbar_model.py=the slice's reference model, whose edits since 1.0 are on the registers of the top"
+
+# The comparison on a bad input: one partition cell a site off must fail it
+.PHONY: test-compare-release
+test-compare-release:
+	test -f $(BUILD)/xbar_port/final/xbar_port.def
+	rm -rf $(BUILD)/test_compare
+	mkdir -p $(BUILD)/test_compare/base/build/xbar_port/final $(BUILD)/test_compare/build/xbar_port/final
+	git archive HEAD signoff designs rtl tb constraints doc/plan.rst model/xbar_model.py | tar -x -C $(BUILD)/test_compare/base
+	cp $(BUILD)/xbar_port/final/xbar_port.def $(BUILD)/test_compare/base/build/xbar_port/final/
+	$(PYTHON) tests/cases/compare_release_moved_cell.py $(BUILD)/xbar_port/final/xbar_port.def \
+		$(BUILD)/test_compare/build/xbar_port/final/xbar_port.def
+	if $(PYTHON) scripts/compare_release.py --base $(BUILD)/test_compare/base --build $(BUILD)/test_compare/build \
+		--built xbar_port/final/xbar_port.def --out $(BUILD)/test_compare/report.txt > /dev/null; then \
+		echo "FAIL test-compare-release: a moved cell passed the comparison"; exit 1; fi
+	grep -q "xbar_port.def *differs" $(BUILD)/test_compare/report.txt
+	echo "PASS test-compare-release: $$(grep 'xbar_port.def' $(BUILD)/test_compare/report.txt)"
 
 clean:
 	rm -rf $(BUILD)/*

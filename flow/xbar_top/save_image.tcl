@@ -29,6 +29,34 @@ proc draw_top {} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
   }
-  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+  # The cells that an ECO added, highlighted over the box that holds them
+  set area {}
+  if { [info exists ::env(IMAGE_CELLS)] && $::env(IMAGE_CELLS) ne "" } {
+    set block [ord::get_db_block]
+    set box {}
+    set handle [open $::env(IMAGE_CELLS)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        error "no instance $name in the layout"
+      }
+      gui::highlight_inst $name 0
+      set bbox [$inst getBBox]
+      if { $box eq {} } {
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr { min($x0, [$bbox xMin]) }] [expr { min($y0, [$bbox yMin]) }] \
+          [expr { max($x1, [$bbox xMax]) }] [expr { max($y1, [$bbox yMax]) }]]
+      }
+    }
+    close $handle
+    set unit [$block getDbUnitsPerMicron]
+    set margin 20
+    lassign $box x0 y0 x1 y1
+    set area [list -area [list [expr { $x0 / $unit - $margin }] [expr { $y0 / $unit - $margin }] \
+      [expr { $x1 / $unit + $margin }] [expr { $y1 / $unit + $margin }]]]
+  }
+  save_image -width $::env(IMAGE_WIDTH) {*}$area $::env(IMAGE)
 }
 gui::show draw_top false
