@@ -172,6 +172,19 @@ global_placement -incremental -density 0.45 -skip_io
 foreach pair $fixed_for_placer {
   [lindex $pair 0] setPlacementStatus [lindex $pair 1]
 }
+
+# The placer pulls the upper halves after their logic, 20 um from their lower
+# halves on the median, which spread each new clock gate's registers over
+# three times its sibling's wire. They go back onto their lower halves and
+# take the nearest free sites that the spread logic left. Held in place
+# through the placer instead, they pushed the logic out and cost 55 ps of
+# setup at routing.
+foreach inst $new_insts {
+  set name [$inst getName]
+  if { [string match *counter_high* $name] } {
+    $inst setLocation {*}[[$block findInst [string map {counter_high counter} $name]] getLocation]
+  }
+}
 puts "ECO places: [llength $new_insts] new cells, $fixed_places upper halves on their lower halves,\
   $gates_placed clock gates at their registers, [llength $movable] cells by their pins"
 legalize_changed $before
@@ -212,6 +225,9 @@ foreach inst $new_insts {
   }
 }
 set leaf_copies {}
+# A copy is never weaker than the tree's own leaf buffer: a copy of a leaf
+# that served one gate can drive several.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 dict for {leaf_name gates} $groups {
   set leaf [$block findNet $leaf_name]
   set driver NULL
@@ -223,7 +239,11 @@ dict for {leaf_name gates} $groups {
   if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
     error "the leaf $leaf_name of [llength $gates] new clock gates has no buffer to copy"
   }
-  set copy [odb::dbInst_create $block [$driver getMaster] eco_[$driver getName]]
+  set copy_master [$driver getMaster]
+  if { [$copy_master getWidth] < [$leaf_master getWidth] } {
+    set copy_master $leaf_master
+  }
+  set copy [odb::dbInst_create $block $copy_master eco_[$driver getName]]
   set copy_net [odb::dbNet_create $block eco_$leaf_name]
   $copy_net setSigType CLOCK
   foreach iterm [$driver getITerms] {
@@ -248,6 +268,7 @@ dict for {leaf_name gates} $groups {
 }
 global_connect
 set new_insts [concat $new_insts $leaf_copies]
+
 puts "ECO clock gates: [dict size $gate_insts] on [llength $leaf_copies] copies of their siblings' leaf buffers"
 
 legalize_changed $before
@@ -314,6 +335,7 @@ puts "ECO after routing: $edits"
 # Repair what the change broke, on extracted parasitics, in both modes
 repair_routed_timing -rounds 3 -hold_margin 0.012 -hold_args -hold_missed_only -repair_args -skip_cell_moves \
   -extract_args $extract_args -route_args $route_args
+
 check_wiring
 check_placement -verbose
 unset_dont_touch $held_insts
