@@ -215,61 +215,98 @@ foreach inst $new_insts {
 # leaves of the register block from 12 loads to 24 and made their old
 # registers 15 ps later, and spread over the other leaves of the branch, up
 # to 16 loads each, the last new gates sat 50 to 79 um from their leaf and
-# their registers came 30 ps late. So each leaf that has new gates gets a
-# copy of its buffer on the same branch net, at the middle of its new gates,
-# and the new gates hang on the copy.
+# their registers came 30 ps late. So the new gates hang on new leaf buffers
+# on the branch nets above their siblings' leaves.
 set groups [dict create]
 foreach inst $new_insts {
-  if { [dict exists $gate_insts [$inst getName]] } {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  if { ![dict exists $gate_insts [$inst getName]] } {
+    continue
   }
-}
-set leaf_copies {}
-# A copy is never weaker than the tree's own leaf buffer: a copy of a leaf
-# that served one gate can drive several.
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-dict for {leaf_name gates} $groups {
-  set leaf [$block findNet $leaf_name]
   set driver NULL
-  foreach iterm [$leaf getITerms] {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver [$iterm getInst]
     }
   }
   if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
-    error "the leaf $leaf_name of [llength $gates] new clock gates has no buffer to copy"
+    error "the clock gate [$inst getName] hangs on no leaf buffer"
   }
-  set copy_master [$driver getMaster]
-  if { [$copy_master getWidth] < [$leaf_master getWidth] } {
-    set copy_master $leaf_master
-  }
-  set copy [odb::dbInst_create $block $copy_master eco_[$driver getName]]
-  set copy_net [odb::dbNet_create $block eco_$leaf_name]
-  $copy_net setSigType CLOCK
   foreach iterm [$driver getITerms] {
     if { [$iterm isInputSignal] } {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    } elseif { [$iterm isOutputSignal] } {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+      dict lappend groups [[$iterm getNet] getName] $inst
     }
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach gate $gates {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $copy_net
-    lassign [$gate getLocation] x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
+}
+
+# The gates under one branch net share copies, at most 12 to a copy like the
+# tree's own leaves, in strips by x, so that the branch net takes few new
+# loads. A branch buffer left with more than 12 loads is made a size larger.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_copies {}
+set branches_sized 0
+dict for {branch_name gates} $groups {
+  set branch [$block findNet $branch_name]
+  set gates [lsort -command { apply {{a b} { expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] } }} } $gates]
+  set copies [expr { ([llength $gates] + 11) / 12 }]
+  set size [expr { ([llength $gates] + $copies - 1) / $copies }]
+  for { set index 0 } { $index < $copies } { incr index } {
+    set strip [lrange $gates [expr { $index * $size }] [expr { ($index + 1) * $size - 1 }]]
+    set copy [odb::dbInst_create $block $leaf_master eco_leaf_${index}_$branch_name]
+    set copy_net [odb::dbNet_create $block eco_clknet_leaf_${index}_$branch_name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $branch
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach gate $strip {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $copy_net
+      lassign [$gate getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    $copy setLocation [expr { int($sum_x / [llength $strip]) }] [expr { int($sum_y / [llength $strip]) }]
+    $copy setPlacementStatus PLACED
+    lappend leaf_copies $copy
   }
-  $copy setLocation [expr { int($sum_x / [llength $gates]) }] [expr { int($sum_y / [llength $gates]) }]
-  $copy setPlacementStatus PLACED
-  lappend leaf_copies $copy
+  foreach iterm [$branch getITerms] {
+    if { [$iterm isOutputSignal] && [llength [$branch getITerms]] > 13
+         && [[[$iterm getInst] getMaster] getName] eq [$leaf_master getName] } {
+      [$iterm getInst] swapMaster $branch_master
+      incr branches_sized
+    }
+  }
 }
 global_connect
 set new_insts [concat $new_insts $leaf_copies]
 
-puts "ECO clock gates: [dict size $gate_insts] on [llength $leaf_copies] copies of their siblings' leaf buffers"
+# A new gate whose registers stand over 6 um from it drives about 10 fF,
+# twice its sibling's load, and takes the x4 size.
+set wide_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates_sized 0
+foreach inst $new_insts {
+  if { ![dict exists $gate_insts [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set reach 0
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    lassign [[$sink getInst] getLocation] x y
+    set reach [expr { max($reach, abs($x - $gate_x) + abs($y - $gate_y)) }]
+  }
+  if { $reach > 6000 } {
+    $inst swapMaster $wide_gate_master
+    incr gates_sized
+  }
+}
+
+# Registers keep their size in the repairs: a larger one loads its gate and
+# came 10 ps later than its neighbours.
+set_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
+
+puts "ECO clock gates: [dict size $gate_insts] on [llength $leaf_copies] copies of leaf buffers under\
+  [dict size $groups] branch nets, $branches_sized branch buffers and $gates_sized gates sized up"
 
 legalize_changed $before
 check_placement
@@ -310,6 +347,16 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch $held_insts
+# Held cells are locked too: the repairs legalize their new buffers, and that
+# shifted 1,367 cells of the base that the change did not touch, clock leaf
+# buffers among them.
+set locked_held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked_held $inst
+  }
+}
 set_dont_touch $held_nets
 puts "ECO holds [llength $held_insts] cells and [llength $held_nets] nets; [dict size $touched] cells and\
   [dict size $free_nets] nets are free"
@@ -339,6 +386,9 @@ repair_routed_timing -rounds 3 -hold_margin 0.012 -hold_args -hold_missed_only -
 check_wiring
 check_placement -verbose
 unset_dont_touch $held_insts
+foreach inst $locked_held {
+  $inst setPlacementStatus PLACED
+}
 unset_dont_touch $held_nets
 
 # What changed
