@@ -4,7 +4,8 @@ Release 1.0: sign-off run 7 at both levels
 Release 1.0 is commit 9f3577b. A clean clone of it gave SIGNOFF PASS at both
 levels in one ``make signoff``, as one command, and every own check and the
 hand-off views passed in the same command. The commits after it change only
-documents and records, and the tag v1.0 stands on 9f3577b.
+documents and records. The release is named by its commit; the repository
+holds no tag.
 
 The one command
 ---------------

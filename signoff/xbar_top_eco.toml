@@ -22,6 +22,16 @@ start = "build/eco/start.def"
 keep = ["ports", "pins", "outline"]
 reason = "release 1.1 is release 1.0's routed top with the register block's change placed and routed in it"
 
+# The ECO's own targets: the base stays where it was, and only the nets of
+# the change and of its repairs are routed again
+[[goal]]
+figure = "cells_moved"
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 15000
+
 # Macros
 [[macro]]
 name = "fakeregfile_128x64"

@@ -29,11 +29,14 @@ proc draw_top {} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
   }
-  # The cells that an ECO added, highlighted over the box that holds them
+  # The cells that an ECO added, highlighted without wires, over the box that
+  # holds all but the farthest 2% of them on each side
   set area {}
   if { [info exists ::env(IMAGE_CELLS)] && $::env(IMAGE_CELLS) ne "" } {
+    gui::set_display_controls "Layers/*" visible false
     set block [ord::get_db_block]
-    set box {}
+    set xs {}
+    set ys {}
     set handle [open $::env(IMAGE_CELLS)]
     foreach name [split [string trim [read $handle]] "\n"] {
       set inst [$block findInst $name]
@@ -41,21 +44,19 @@ proc draw_top {} {
         error "no instance $name in the layout"
       }
       gui::highlight_inst $name 0
-      set bbox [$inst getBBox]
-      if { $box eq {} } {
-        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-      } else {
-        lassign $box x0 y0 x1 y1
-        set box [list [expr { min($x0, [$bbox xMin]) }] [expr { min($y0, [$bbox yMin]) }] \
-          [expr { max($x1, [$bbox xMax]) }] [expr { max($y1, [$bbox yMax]) }]]
-      }
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
     close $handle
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set low [expr { [llength $xs] / 50 }]
+    set high [expr { [llength $xs] - 1 - $low }]
     set unit [$block getDbUnitsPerMicron]
-    set margin 20
-    lassign $box x0 y0 x1 y1
-    set area [list -area [list [expr { $x0 / $unit - $margin }] [expr { $y0 / $unit - $margin }] \
-      [expr { $x1 / $unit + $margin }] [expr { $y1 / $unit + $margin }]]]
+    set margin 10
+    set area [list -area [list [expr { [lindex $xs $low] / $unit - $margin }] [expr { [lindex $ys $low] / $unit - $margin }] \
+      [expr { [lindex $xs $high] / $unit + $margin }] [expr { [lindex $ys $high] / $unit + $margin }]]]
   }
   save_image -width $::env(IMAGE_WIDTH) {*}$area $::env(IMAGE)
 }
