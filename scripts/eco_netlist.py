@@ -260,6 +260,8 @@ def main():
     parser.add_argument("--summary", required=True, help="JSON summary of the change")
     parser.add_argument("--stitch-log", required=True, help="the base's stitching messages")
     parser.add_argument("--stitch-out", required=True, help="the same messages for the chains after the change")
+    parser.add_argument("--clock-buffer", default="BUFx4f_ASAP7_75t_SL",
+                        help="cell that takes the place of a gate whose registers the change ungates")
     args = parser.parse_args()
 
     directions = read_directions(args.lef, args.liberty)
@@ -299,7 +301,8 @@ def main():
                 continue
             seen.add(net)
             for reader, pin in readers.get(net, []):
-                if pin == "CLK" and not reader.master.startswith("ICG"):
+                # Scan lockup latches ride on a branch's clock and keep it
+                if pin == "CLK" and not reader.master.startswith(("ICG", "DFFL")):
                     found.append(reader.name)
                 elif reader.master.startswith(("BUF", "CKINV", "INV")) or reader.master.startswith("HB"):
                     for out_pin, bits in reader.pins.items():
@@ -327,6 +330,28 @@ def main():
     for name, (cell, flops) in new_gates.items():
         if flops in routed_gates:
             gate_partner[name] = routed_gates[flops]
+
+    # A routed gate whose registers the new netlist clocks ungated becomes a
+    # clock buffer in its place. Left as a gate with its old enable, it kept
+    # the 16-bit counters' saturation: the lower halves stopped at all ones.
+    new_by_name = {cell.name: cell for cell in new_cells}
+    paired = {id(cell) for cell in gate_partner.values()}
+    retyped = {}
+    for flops, cell in routed_gates.items():
+        if id(cell) in paired:
+            continue
+        # Registers that a new gate clocks move to it below; the gate is
+        # dropped when none is left, and made a buffer for those left ungated.
+        ungated = []
+        for flop in flops:
+            new_flop = new_by_name.get(flop)
+            if new_flop is None:
+                raise SystemExit(f"routed gate {cell.name} clocks {flop}, which the new netlist lacks")
+            driver = new_drivers.get(new_flop.pins["CLK"][0])
+            if not driver or not driver[0].master.startswith("ICG"):
+                ungated.append(flop)
+        if ungated:
+            retyped[cell.name] = args.clock_buffer
 
     # Sinks whose cones are copied: D of every register of the block, ENA of its gates
     sinks = [(cell, "D") for cell in new_registers] + [(cell, "ENA") for cell, _ in new_gates.values()]
@@ -523,6 +548,11 @@ def main():
         cell = routed_by_name[cell_name]
         for pin, net in pins.items():
             reads[cell.pins[pin][0]] -= 1
+    for cell_name in retyped:
+        cell = routed_by_name[cell_name]
+        for pin in ("ENA", "SE"):
+            reads[cell.pins[pin][0]] -= 1
+            old_nets.add(cell.pins[pin][0])
     outputs = set(routed_modules[args.top].ports)
     removed = set()
     stack = sorted(old_nets)
@@ -572,10 +602,11 @@ def main():
                          f"{added_per_chain[chain]} of them added by the ECO.\n")
         handle.write(f"Scan: {lockups[0]} lockup flops between clock domains.\n")
 
-    write(args.routed, args.out, args.top, edits, removed, new_instances)
+    write(args.routed, args.out, args.top, edits, removed, new_instances, retyped)
     summary = {
         "registers_added": len(added_registers),
         "clock_gates_added": len(added_gates),
+        "clock_gates_made_buffers": len(retyped),
         "registers_rewired": sum(1 for name in edits if name in routed_by_name and is_register(routed_by_name[name].master)),
         "cone_cells_copied": len(order),
         "cells_dropped": len(removed),
@@ -589,8 +620,9 @@ def main():
     print(json.dumps({key: value for key, value in summary.items() if not isinstance(value, list)}))
 
 
-def write(source, target, top, edits, removed, new_instances):
-    """Rewrites the routed netlist's text: edited pins, dropped cells, new cells."""
+def write(source, target, top, edits, removed, new_instances, retyped):
+    """Rewrites the routed netlist's text: edited pins, dropped cells, new cells,
+    and clock gates that become clock buffers (CLK to A, GCLK to Y)."""
     with open(source) as handle:
         text = handle.read()
     blocks = re.split(r"(?<=;)\n", text)
@@ -610,6 +642,13 @@ def write(source, target, top, edits, removed, new_instances):
             name = unescape(match.group(2))
             if name in removed:
                 continue
+            if name in retyped:
+                clock = re.search(r"\.CLK\(([^()]*)\)", block)
+                gated_clock = re.search(r"\.GCLK\(([^()]*)\)", block)
+                if not clock or not gated_clock:
+                    raise SystemExit(f"clock gate {name} has no CLK or GCLK in the routed netlist")
+                block = (f" {retyped[name]} {match.group(2)} (.A({clock.group(1).strip()} ),\n"
+                         f"    .Y({gated_clock.group(1).strip()} ));")
             if name in edits:
                 for pin, net in edits[name].items():
                     block, count = re.subn(r"\.(" + re.escape(pin) + r")\((?:[^()]*)\)",

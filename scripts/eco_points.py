@@ -216,6 +216,9 @@ def unfold_clock_gates(netlist, cells, options):
                 sys.exit(f'{gate}: clocks {load}, which is no single-output flip-flop')
             output = load_cell.outputs()[0]
             data = [p for p in load_cell.inputs() if p not in load_cell.clocks]
+            # A scan flop keeps its scan pins; only its data input is held
+            if set(data) == {'D', 'SE', 'SI'}:
+                data = ['D']
             if output not in ('Q', 'QN') or len(data) != 1:
                 sys.exit(f'{load}: flip-flop with unexpected pins')
             held = load_pins[output]
@@ -251,6 +254,7 @@ def main():
     parser.add_argument('--ports', help='table of the new ports')
     parser.add_argument('--buffer-cell', default='BUFx2_ASAP7_75t_R')
     parser.add_argument('--tie-low-cell', default='TIELOx1_ASAP7_75t_R')
+    parser.add_argument('--lockup-prefix', default='DFFL', help='cells of the scan lockup latches')
     parser.add_argument('--unfold-clock-gates', action='store_true')
     parser.add_argument('--inverter-cell', default='INVx1_ASAP7_75t_R')
     parser.add_argument('--or-cell', default='OR2x2_ASAP7_75t_R', help='two inputs')
@@ -316,6 +320,11 @@ def main():
                 net = pins[pin]
                 direction = cell.direction.get(pin)
                 if direction not in ('input', 'output') or pin in cell.clocks or not net:
+                    continue
+                # A scan lockup latch only passes chain data between flops:
+                # its output becomes a free input, and its data input is not
+                # compared, as the chains are out of the proof's scope.
+                if direction == 'input' and cell_name.startswith(options.lockup_prefix):
                     continue
                 port = 'cut_' + plain_name(name) + '_' + pin
                 if port in taken:
