@@ -112,24 +112,46 @@ final-eco-xbar_top: eco-xbar_top $(PORT_FINAL_TARGET) $(ECO_DIR)/start.def
 	$(call top_report,$(ECO_RESULTS)/6_final.odb,eco_final,slow,TOP_SPEF=$(ECO_RESULTS)/6_final.spef)
 	$(call top_report,$(ECO_RESULTS)/6_final.odb,eco_final,fast,TOP_SPEF=$(ECO_RESULTS)/6_final.spef)
 
-# The ECO'd top's final netlist against the 1.1 RTL, with the partitions and
-# SRAMs compared at their pins and the scan outputs taken off both
+# The ECO'd top's final netlist against the 1.1 RTL, in three proofs that
+# chain, all with scan_en and test_mode held low and the partitions and SRAMs
+# compared at their pins:
+#   synth_self  the 1.1 netlist (scan outputs off, small modules inlined)
+#               against its copy with every clock gate unfolded into an enable
+#   final       the ECO'd netlist against the 1.1 netlist, register by
+#               register, both unfolded and each unfolding proved; the two
+#               scan lockup latches are cut, their outputs left free
+#   rtl         the 1.1 RTL against the unfolded 1.1 netlist, registers free
+# A direct proof of the ECO'd netlist against the RTL found no relation
+# between the registers, since the layout's clock gates and the RTL's enables
+# do not pair.
 ECO_EQ := $(abspath $(ECO_DIR))/eqcheck
 ECO_CLOCKS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(ECO_DESIGN)"))["clocks"]))')
-ECO_TOP_RTL := $(filter-out %/xbar_port.sv %/xbar_rx_lane.sv %/xbar_deskew.sv %/xbar_ingress.sv %/xbar_egress.sv \
-	%/xbar_tx_fifo.sv %/xbar_tx_lanes.sv,$(ECO_FILES))
-eqcheck-eco: $(ECO_SRC)/done
+ECO_TOP_RTL := $(ECO_FILES) $(ECO_SRC)/rtl/macro/fakeregfile_128x64.sv
+ECO_EQ_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(abspath $(TOP_INPUTS))/xbar_port_slow.lib $(LIB_SS)
+ECO_POINTS_RUN = EXPECTED='^$$' PORT_LIB=$(abspath $(TOP_INPUTS))/xbar_port_slow.lib DESIGN=$(abspath $(ECO_DESIGN)) \
+	$(PIN) sh tools/eco_points_job.sh run
+eqcheck-eco: $(ECO_SRC)/done $(ECO_DIR)/synth/done
 	test -s $(ECO_RESULTS)/6_final.v || { echo "eqcheck-eco: no final netlist of the ECO'd top"; exit 1; }
 	rm -rf $(ECO_EQ)
-	mkdir -p $(ECO_EQ)/in
+	mkdir -p $(ECO_EQ)/netlists $(ECO_EQ)/rtl/in
+	$(PYTHON) tools/scan_out_removed.py $(ECO_DIR)/synth/xbar_top.v $(ECO_EQ)/netlists/synth_open.v
+	$(PYTHON) scripts/flatten_netlist.py --top xbar_top --out $(ECO_EQ)/netlists/synth.v $(ECO_EQ)/netlists/synth_open.v
+	$(PYTHON) tools/scan_out_removed.py $(ECO_RESULTS)/6_final.v $(ECO_EQ)/netlists/final.v
+	$(ECO_POINTS_RUN) $(ECO_EQ)/synth_self $(ECO_EQ)/netlists/synth.v $(ECO_EQ)/netlists/synth.v \
+		> $(ECO_EQ)/synth_self.log 2>&1 || { tail -20 $(ECO_EQ)/synth_self.log; exit 1; }
+	$(ECO_POINTS_RUN) $(ECO_EQ)/final $(ECO_EQ)/netlists/synth.v $(ECO_EQ)/netlists/final.v \
+		> $(ECO_EQ)/final.log 2>&1 || { tail -20 $(ECO_EQ)/final.log; exit 1; }
 	$(PIN) gatesyn ref --top xbar_top --lib $(firstword $(LIB_SS)) --blackbox xbar_port --blackbox fakeregfile_128x64 \
-		--remove-port scan_out --findings $(ECO_EQ)/in/findings.txt -o $(ECO_EQ)/in/ref.v $(ECO_TOP_RTL) \
-		> $(ECO_EQ)/ref.log 2>&1
-	$(PYTHON) tools/scan_out_removed.py $(ECO_RESULTS)/6_final.v $(ECO_EQ)/in/net.v
-	cp -r $(ECO_DIR)/synth/run/hints $(ECO_EQ)/in/hints
-	tools/eqcheck_job.sh $(ECO_EQ) xbar_top "$(LIB_SS)" $(ECO_CLOCKS) > $(ECO_EQ)/job.yaml
-	cd $(ECO_EQ) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-		grep -h "Verdict" eqcheck.log | tail -2; exit $$status
+		--remove-port scan_out --findings $(ECO_EQ)/rtl/in/findings.txt -o $(ECO_EQ)/rtl/in/ref.v $(ECO_TOP_RTL) \
+		> $(ECO_EQ)/rtl/ref.log 2>&1
+	cp $(ECO_EQ)/synth_self/netlists/golden_unfolded.v $(ECO_EQ)/rtl/in/net.v
+	cp -r $(ECO_DIR)/synth/run/hints $(ECO_EQ)/rtl/in/hints
+	tools/eqcheck_job.sh $(ECO_EQ)/rtl xbar_top "$(ECO_EQ_LIBS)" $(ECO_CLOCKS) \
+		| sed "s#\['in/ref.v', 'in/ref.v.boxes'\]#['in/ref.v']#; s#\['in/net.v', 'in/ref.v.boxes'\]#['in/net.v']#" \
+		> $(ECO_EQ)/rtl/job.yaml
+	cd $(ECO_EQ)/rtl && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		grep -h "Verdict" $(ECO_EQ)/synth_self/*/eqcheck.log $(ECO_EQ)/final/*/eqcheck.log eqcheck.log \
+		| sed 's/^.*\[eqcheck\] //' | cut -c1-200; exit $$status
 
 # Tool-neutral name for the proof, as the root Makefile calls it
 .PHONY: equivalence-eco

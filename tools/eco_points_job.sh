@@ -122,7 +122,16 @@ one_sided = {}
 for row in open('netlists/cut_ports.tsv').read().splitlines()[1:]:
     port, direction, held_by, instance, pin = row.split('\t')
     one_sided[port] = (direction, held_by, instance, pin)
-if report:
+if report and report['exit_code'] == 0:
+    # A proof: every compare point is equal, none is left to list
+    points = report['designs'][0]['compare_points']['collected']
+    one_sided_outputs = [p for p, v in one_sided.items() if v[0] == 'output']
+    table = [f'compare points of the golden          {points}, proved equal',
+             f'one-sided outputs (cut, tied low in the other) {len(one_sided_outputs)}',
+             f'one-sided inputs (cut register outputs)  {len(one_sided) - len(one_sided_outputs)}']
+    if not expected.match(''):
+        problems.append((1, 'compare: proved equal, but the change was expected to differ'))
+elif report:
     designs = report['designs']
     points = designs[0]['compare_points']['collected']
     if designs[1]['compare_points']['collected'] != points or designs[0]['compare_points']['one_sided'] \
