@@ -141,5 +141,11 @@ test-compare-release:
 	grep -q "xbar_port.def *differs" $(BUILD)/test_compare/report.txt
 	echo "PASS test-compare-release: $$(grep 'xbar_port.def' $(BUILD)/test_compare/report.txt)"
 
+# The 1.1 counters run on a copy of the 1.1 RTL whose counter loses an event
+# met by a read: every seed must fail (seed 3 does not, a listed miss)
+.PHONY: test-counters-faults
+test-counters-faults: eco-src
+	sh tests/cases/counters_faults.sh $(BUILD)/tests/counters_faults
+
 clean:
 	rm -rf $(BUILD)/*

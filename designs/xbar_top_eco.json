@@ -350,7 +350,6 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=reset_tx +seed=5",
-      "+test=reset_apb",
       "+test=hotspot",
       "+test=errors",
       "+test=apb",

@@ -84,7 +84,8 @@ Runs
        in the first cycle after the reset ends.
      - Losses exactly as the specification lists. Every port resynchronizes and
        then carries line rate with VOQ_DROP at 0. The APB write waits and is
-       applied to the reset registers, and the later access completes.
+       applied to the reset registers, and the later access completes. The
+       run then makes the checks of reset_apb at line rate.
    * - reset_rx
      - ``pN_rx_rst_n`` alone on each port in turn, mid-cell and between cells,
        with its edge swept across the core_clk period around an ingress commit
@@ -111,7 +112,10 @@ Runs
        an access in the first pclk cycle after it ends.
      - No cell lost, registers and counters keep their values, and the first
        access after the reset completes correctly. An abandoned write has
-       either taken effect or not.
+       either taken effect or not. In the top's run list these checks are made
+       by reset_core, after its second core reset, so that the list has room
+       for the counters run. The partition's list keeps reset_apb as a run of
+       its own.
    * - hotspot
      - All eight inputs send to output 6 while its line card withholds credit,
        so its output buffer fills. The arbiter's counter for output 6 is held
@@ -136,20 +140,22 @@ Runs
        egress goes on to exactly LC_CREDIT cells on the returned count of the
        last header, which starts with bit 7 clear. The line card holds four
        credits per VOQ again once the sent counts have come round, and the
-       throughput over the last 20 us is at least 99%.
+       throughput over the last 20 us is at least 99%. With every counter
+       above 0 and read at its count, a write to each leaves all 56 at their
+       counts.
    * - apb
      - Every register and counter, each counter driven by its event. Writes
        and events in the same cycle, reads and events in the same cycle, and
        addresses outside the map. Back-to-back transfers with ``apb_psel``
        held high, each a write and then at once a read of the same address
        (LC_CREDIT, a counter, ID, and an address outside the map).
-     - Values as the interface document gives them, LC_CREDIT resetting to 32,
-       saturation at 16'hFFFF, clear by any write, a write winning over an
-       event, a read returning the value before the event, 0 from unused
-       addresses below 0x200 and ``apb_pslverr`` from 0x200 up. The read of
-       a back-to-back pair returns what the write left (the value written, 0
-       for a counter, the ID for ID), and outside the map both transfers
-       give ``apb_pslverr``.
+     - Values as the interface document gives them (ID 32'h5842_0002),
+       LC_CREDIT resetting to 32, writes to counters ignored while events
+       meet them, counts exact as differences from bases read at rest, 0
+       from unused addresses below 0x200 and ``apb_pslverr`` from 0x200 up.
+       The read of a back-to-back pair returns what the write left (the value
+       written, a counter's count, the ID for ID), and outside the map both
+       transfers give ``apb_pslverr``.
    * - resync
      - Directed handshakes: an rx reset with a full VOQ behind a blocked output
        (S1), a tx reset while the line card holds cells (S1), a core reset
@@ -173,6 +179,102 @@ Runs
        test_clk: every port locks and resynchronizes, the scoreboard rules
        hold, the tx lanes carry a marker every 257 test_clk cycles, and the
        counters match at the end.
+
+Counters of release 1.1
+-----------------------
+
+The release 1.1 counters (32 bits, wrapping, never changed by an access, read
+as they stood at the start of the access's core cycle) get a poll of all 56
+counters through a workload that raises all seven kinds of event, described
+in the testbench README (section Counters poll). Its checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - pass condition
+   * - count at rest
+     - each counter equals the bench's own count of its events since the last
+       core reset, the sum of the differences read modulo 2^32, and the
+       scoreboard's count
+   * - every read
+     - between the events logged 64 core cycles before it and 64 after it
+   * - event in the cycle of the read
+     - the read counts exactly the events before its cycle at the latency that
+       explains the other reads of its reset period, and the event is counted
+       by the next read
+   * - event in the cycle of a write
+     - the write changes nothing: the next read counts as every other read
+   * - back-to-back accesses
+     - two reads with ``apb_psel`` held high never go down and each counts at
+       its own cycle; a write then a read returns the count
+   * - core reset during a poll
+     - an access across the reset returns at most the count before it, or 0;
+       after it the counts and the bench's own count restart from 0
+
+The run is ``+test=counters``, the twelfth of the top's list. It passes with
+seeds 1 (the sign-off seed), 2 and 3. The latency from an event at the pins to
+its counter is found per reset period, because a core reset relocks the
+deskew and restarts the tx FIFOs. With one latency across the reset the run
+had failed on seeds 1 and 3, although every count at rest and every sum of
+differences was exact. With seed 1 the RX_CELLS reads fit 5 to 7 core
+cycles before the reset and 8 to 11 after it.
+
+The fault case ``tests/cases/counters_event_lost.patch`` drops an event that
+reaches a counter in the cycle in which a read of that counter is applied,
+and the counters run must fail with it on seeds 1, 2 and 3
+(``tests/cases/counters_faults.sh``, ``make test-counters-faults``). It fails on seeds 1 and 2 and passes on
+seed 3, where no read after the core reset met an event, so the fault
+survives there and is listed as a miss.
+
+Misses of this run:
+
+* The same-cycle evidence is weak. No access met an event for certain on
+  seeds 1, 2 or 3, and the named cases count as met only through accesses
+  whose cycle lies within an event's latency bounds.
+* A reset period with few reads of a group leaves its latency free (-64 to
+  64 core cycles), so those reads are held only to the 64-cycle window and to
+  the exact counts at rest.
+* An event lost at a read before the core reset is lost with the reset, and
+  shows only through the fitted latency of the later reads of that counter.
+  The fault case escapes seed 3 for this reason. Moving the reset early in
+  the poll was tried and not kept, because the run's LC_CREDIT write then
+  met a poll access (no pready) or seed 3 failed its blocked output 5.
+* No access met a LANE_ERR event.
+* No run reaches the carry from the lower 16 bits of a counter into its upper
+  half, since 65,536 events on one counter take 526 us at line rate.
+* The mutant draw and coverage of release 1.1 come from the release run
+  (README, Status); they were not run on their own before it.
+
+Run times
+---------
+
+The sign-off bench check adds up the processor time of every run, whatever
+runs in parallel. Sign-off allows twelve runs, and release 1.0's list had
+twelve, so reset_core now makes the checks of reset_apb after its second
+core reset, which saves reset_apb's power-up and its 1.5 us of warm-up, and
+the counters run takes the freed place. No wait or loop count was
+shortened. Before the change, on the 1.1 RTL, the twelve runs took 37.5 s
+(``signoff run --only lock,design,bench`` on four cores). With the merge and
+the counters run they took 38.9 s on a quiet machine, all passing with a
+throughput of 99.32%:
+
+========== ======= ========== =======
+run        time, s run        time, s
+========== ======= ========== =======
+workload   11.4    reset_rx   2.6
+model      3.8     reset_core 2.6
+errors     3.7     apb        2.4
+skew       3.2     hotspot    2.3
+counters   2.8     reset_tx   2.0
+test_mode  0.6     reset_tx 5 1.7
+========== ======= ========== =======
+
+A rerun of the same bench on a loaded machine gave 44.7 s, every run 10% to
+50% slower. The bench time is therefore under 40 s only on a quiet machine,
+and its margin of about 1 s is smaller than the scatter between runs. This
+is a miss. The release run's figure is in the README (Status).
 
 Scoreboard
 ----------
