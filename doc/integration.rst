@@ -235,16 +235,17 @@ shift on the rising edge of test_clk with ``test_mode`` and ``scan_en`` high.
 Lockup flops on the falling edge join clock domains inside a chain and count
 as bits. The scan flops have an inverted output only, so a chain either
 passes its pattern as shifted in or inverts it. The chain trace of the final
-netlists (runs xbar_port_final_release and xbar_top_final_release)
-reads:
+netlists of release 1.1 (the partition of run xbar_port_final_release and
+the ECO'd top of run xbar_top_eco_release) reads:
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts
 ============== ========================== ======= ========= =========
 2N             through port N             2,666   4         no
 2N + 1         through port N             2,665   3         no
-16             top, lowest band quarter   1,651   2         yes
-17 to 19       top, next band quarters    1,651   0         yes
+16             top, lowest band quarter   2,435   2         yes
+17             top, second band quarter   1,763   0         yes
+18 and 19      top, upper band quarters   1,651   0         yes
 ============== ========================== ======= ========= =========
 
 Every chain is flushed in simulation on the final netlists. The scan ports
@@ -257,6 +258,15 @@ The APB slave decodes a 12-bit byte address and answers whole 32-bit words.
 The register map, the access rules and the outcome of accesses that meet
 resets or counter events are in the interface document (Registers, and
 Meeting requests). An address of 0x200 or above gives ``apb_pslverr``.
+
+Release 1.1 changes the counters, and software written for 1.0 must change
+with it. The addresses stay. Every counter is now 32 bits wide, counts from
+zero after a core reset, wraps to zero after 32'hFFFF_FFFF and ignores
+writes, so a write no longer clears it. Software reads a rate as the
+difference of two reads, taken modulo 2^32, and polls each counter at least
+every 30 s, since a cell counter at line rate wraps after 34.5 s. ID reads
+32'h5842_0002, against 32'h5842_0001 at release 1.0, so a driver can tell
+the two apart and keep the clear-on-write handling for 1.0 only.
 
 Limits of the views
 -------------------

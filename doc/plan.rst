@@ -781,3 +781,33 @@ register tree. Chosen by an estimate of the drivers' delay, these spread the
 SRAMs over 90 ps (run xbar_top_final_gate_copies); chosen again by the delay
 as placed, over 53 ps, but on average only 20 ps ahead of the registers and
 two of them after the mean (run xbar_top_final_gates).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the statistics counters only (interface document,
+Registers). Each of the 56 counters becomes 32 bits wide, wraps, and ignores
+writes, and the ID register reads 32'h5842_0002. At line rate a 16-bit cell
+counter stopped after 526 us, and a clearing write lost the events that came
+between the read and the write, so software could not read a rate. In the
+RTL the lower halves keep their 1.0 names (``u_registers.counter``), and the
+upper halves are registers of their own (``u_registers.counter_high``) that
+count when an event meets an all-ones lower half. The read data register
+takes all 32 bits. The change is a patch in eco/ against the frozen RTL and
+bench of release 1.0, and synthesis of 1.1 adds 896 scan flops and 169
+clock gates to the top.
+
+The partition does not change, and the top is not laid out again. The
+routed top of release 1.0 takes the changed cones of the 1.1 netlist in an
+ECO stage, which places the new cells among the old ones, routes only what
+changed and repairs only what the change broke (runs/xbar_eco.rst). Each new
+upper half starts on its lower half and takes the nearest free site, and the
+new cones spread at a density of 0.45 between the register block's rows, by
+the SRAM pairs of the band's centre. The new flops join the top's chains
+after their lower halves, which lengthens chain 16 to 2,435 flops and chain
+17 to 1,763, still shorter than the partitions' chains of 2,666. A new clock
+gate hangs on a new leaf buffer on the branch net above its sibling's leaf,
+at most 12 gates to a leaf as in the rest of the tree, because the old
+leaves were full. On the ECO'd top core_clk's insertion is 539 ps and its
+skew 95.6 ps at the slow corner, against 521 and 78 ps at release 1.0
+(run xbar_top_eco_gates_x4).
