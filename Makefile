@@ -104,7 +104,9 @@ signoff:
 
 # The partition of release 1.0, rebuilt from its own commit at the same thread
 # count, against this checkout's: the partition's sign-off inputs, its layout
-# and its views must be the same files.
+# and its views must be the same files. Its flow runs alone, with no job slots
+# or -k from a make above it: inside make signoff's parallel checks it had
+# stopped at placement.
 RELEASE_BASE ?= 9f3577b
 RELEASE_BASE_DIR := $(BUILD)/release_base
 PORT_COMPARED := xbar_port/synth/xbar_port.v xbar_port/final/xbar_port.def xbar_port/final/xbar_port.gds \
@@ -116,10 +118,10 @@ compare-release-port:
 	rm -rf $(RELEASE_BASE_DIR)
 	mkdir -p $(RELEASE_BASE_DIR)
 	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)
-	$(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR) final-xbar_port THREADS=$(THREADS) CPUS=$(CPUS) \
-		> $(RELEASE_BASE_DIR)/build.log 2>&1
-	$(MAKE) --no-print-directory -C $(RELEASE_BASE_DIR) views-xbar_port VIEWS_FROM=final THREADS=$(THREADS) CPUS=$(CPUS) \
-		>> $(RELEASE_BASE_DIR)/build.log 2>&1
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(RELEASE_BASE_DIR) final-xbar_port \
+		THREADS=$(THREADS) CPUS=$(CPUS) > $(RELEASE_BASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_BASE_DIR)/build.log; exit 1; }
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(RELEASE_BASE_DIR) views-xbar_port VIEWS_FROM=final \
+		THREADS=$(THREADS) CPUS=$(CPUS) >> $(RELEASE_BASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_BASE_DIR)/build.log; exit 1; }
 	$(PYTHON) scripts/compare_release.py --base $(RELEASE_BASE_DIR) --build $(BUILD) --built $(PORT_COMPARED) \
 		--built-dirs xbar_port/inputs --out $(BUILD)/reports/compare_release_port.txt \
 		--may-differ "doc/plan.rst=the slice's specification, whose edits since 1.0 are on the top alone" \
@@ -146,6 +148,12 @@ test-compare-release:
 .PHONY: test-counters-faults
 test-counters-faults: eco-src
 	sh tests/cases/counters_faults.sh $(BUILD)/tests/counters_faults
+
+# The carry of a counter into its upper half: a bench run outside sign-off's
+# twelve (70,000 cells, about 113 s) on the 1.1 RTL and on the carry mutant
+.PHONY: test-counter-carry
+test-counter-carry: eco-src
+	sh tests/cases/counter_carry.sh $(BUILD)/tests/counter_carry
 
 clean:
 	rm -rf $(BUILD)/*
