@@ -1,7 +1,7 @@
 Function closure: survivors, throughput spread and the APB slave
 =================================================================
 
-This record covers issue 9, item 5: better tests or proofs for the mutants
+This record covers better tests or proofs for the mutants
 that survived the last sign-off runs, the workload over eight seeds, and a
 check of the APB slave at its pins. The RTL and the sign-off draw are
 unchanged. Every run below used four cores (7 to 10) of a machine shared with

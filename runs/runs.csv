@@ -46,3 +46,19 @@ xbar_port_final_release,2026-12-21,xbar_port,final,58.8,0,18.6,,0,3659.7,9f3577b
 xbar_port_signoff_7,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,9f3577b,SIGNOFF PASS with --record in make signoff from a clean clone; 26 passed; IR 0.39%; 11.37 mW
 xbar_top_final_release,2026-12-21,xbar_top,final,84.8,0,16.1,,0,8041.6,9f3577b,make signoff from a clean clone on twelve threads (release 1.0); 65 clock buffers moved onto their rail's VSS strap; 63268 cells; 2679 hold buffers (379 on SI; 614 on SRAM inputs); flat timing passes (func +56.2 ps setup and +17.4 ps hold; shift hold +44.9 slow and +11.1 fast); core_clk 520.8 ps and 78.0 ps skew slow; Gray buses 161.1 and 12.1 ps; 20 chains flushed
 xbar_top_signoff_7,2026-12-21,xbar_top,signoff,84.8,0,16.1,,0,8041.6,9f3577b,SIGNOFF PASS with --record in make signoff from a clean clone; 28 passed; IR 1.73% VDD and 1.82% VSS; 386.99 mW; own checks and handoff (22 of 22) passed in the same command; 122 minutes on twelve threads and -j 12
+xbar_top_base_slack,2026-12-21,xbar_top,signoff,84.8,0,16.1,,,,c4572a7,"release 1.0's routed top rebuilt from its sources on twelve threads and finished; signoff --only slack: setup +84.8 ps and hold +16.1 ps, the figures of sign-off run 7; the base of every ECO run below"
+xbar_top_eco_sibling_leaves,2026-12-21,xbar_top,eco,33.8,0,4.4,28,0,8849.2,-,"ECO stage, new gates on their siblings' leaves, read data 31:16 moved; core_clk skew 119.7 ps (latest 564.0), over 100; 7755 added, 566 removed, 183 resized, 282 moved"
+xbar_top_eco_gate_places,2026-12-21,xbar_top,eco,32.7,0,3.2,75,0,,-,"read data stays, gates placed after legalizing; skew 126.9 ps (latest 570.4)"
+xbar_top_eco_leaf_spread,2026-12-21,xbar_top,eco,30.7,0,7.7,106,0,8861.7,-,"new gates spread over the branch's leaves, 16 loads at most; skew 116.1 ps (latest 562.8); last gates 50 to 79 um from their leaf"
+xbar_top_eco_leaf_copies,2026-12-21,xbar_top,eco,33.5,0,5.1,91,0,8863.8,-,a copy of each leaf buffer for its new gates; skew 117.9 ps (latest 561.3); branch nets doubled
+xbar_top_eco_gates_x5,2026-12-21,xbar_top,eco,31.4,0,5.3,42,0,8876.6,-,"every new gate ICGx5, and the router's tree repair, which changed nothing; skew 114.8 ps (latest 558.5)"
+xbar_top_eco_timing_driven,2026-12-21,xbar_top,eco,,,,,,,-,the stage of xbar_top_eco_halves_back with timing-driven incremental placement: the placer stopped with an internal error
+xbar_top_eco_halves_held,2026-12-21,xbar_top,eco,-24.2,-24.2,9.8,292,0,,-,"upper halves held through the placer: 1.5 um from their lower halves, but setup -24.2 ps at routing; skew 110.9 ps"
+xbar_top_eco_halves_back,2026-12-21,xbar_top,eco,-7.4,-7.4,12.1,111,0,,3d41554,"upper halves back onto their lower halves after the placer (1.2 um); skew 97.0 ps; signoff --only slack,electrical,frozen PASS, setup +16.1 ps, hold +13.3 ps; 1367 untouched cells moved"
+xbar_top_eco_held_locked,2026-12-21,xbar_top,eco,19.6,0,10.1,146,0,,-,"untouched cells locked through the repairs: 435 moved; skew 111.5 ps (one register 15 um from its group, lower halves sized to SDFHx4)"
+xbar_top_eco_branch_copies,2026-12-21,xbar_top,eco,-6.8,-6.8,6.0,168,0,,-,"leaf copies per branch net, 12 gates each, no larger scan flops: skew 101.1 ps (latest 545.0)"
+xbar_top_eco_gates_x4,2026-12-21,xbar_top,eco,21.1,0,6.4,134,0,,6eb3054,"ICGx4 for new gates with far registers: skew 95.6 ps; signoff slack +34.4/+6.1 ps; 8935 added, 567 removed, 282 resized, 429 moved, 12388 nets rerouted; its final netlist differs from the 1.1 netlist in 608 lower counter halves (1.0 gates with the saturating enable)"
+xbar_top_eco_ungated,2026-12-21,xbar_top,eco,28.1,0,8.5,92,0,,c55e024,"the 114 gates of 1.0 in front of lower halves that 1.1 clocks ungated made buffers (dropped by the router): skew 94.3 ps (latest 538.1); signoff slack +37.2/+8.4 ps, frozen PASS, equiv PASS; the final netlist proved equal to the 1.1 RTL; 6903 added, 322 removed, 175 resized, 116 moved"
+xbar_port_signoff_8,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,fd39b87,"SIGNOFF PASS with --record in make signoff from a clean clone (release 1.1); 26 passed; the partition of release 1.0, file for file; IR 0.39%; 11.37 mW"
+xbar_top_eco_release,2026-12-21,xbar_top,final,37.2,0,8.4,,0,8884.6,fd39b87,make signoff from a clean clone on twelve threads (release 1.1): release 1.0's top and the ECO stage; final DEF byte for byte that of xbar_top_eco_ungated; 69849 cells; flat timing func +27.9 setup and +8.5 hold; core_clk 538.1 ps and 94.3 ps skew slow; chains 16 and 17 at 2435 and 1763; 20 chains flushed
+xbar_top_signoff_8,2026-12-21,xbar_top,signoff,37.2,0,8.4,,0,8884.6,fd39b87,"SIGNOFF PASS with --record (release 1.1); 29 passed, frozen among them (6903 added, 322 removed, 175 resized, 116 moved, 9254 nets rerouted); IR 1.74% VDD and 1.82% VSS; 388.40 mW; mutants 96.7%/90% (survivors 12, 94, 97); own checks passed but compare-release-port, whose flow stopped under make -j 4 -k; exit 2 after 92 minutes"

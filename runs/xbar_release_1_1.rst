@@ -1,0 +1,110 @@
+Release 1.1: sign-off run 8
+===========================
+
+Sign-off run 8 is the release run of release 1.1 at commit fd39b87. A clean
+clone, with an empty HOME, ran::
+
+    make signoff THREADS=12 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record
+
+It gave SIGNOFF PASS for the partition and for the ECO'd top, and every own
+check passed but one: ``compare-release-port``, which rebuilds the partition
+of release 1.0 for the file-by-file comparison, stopped at that partition's
+placement, so the command ended with exit status 2 after 92 minutes. The
+comparison's flow had taken the job slots and ``-k`` of make signoff's
+parallel own checks; commit 890b115 runs it alone with ``-j1``. The
+comparison of the same files, run on its own, passes (below). One command
+with every own check passing has therefore not been seen yet for release
+1.1; sign-off run 9 repeats it at 890b115.
+
+The one command
+---------------
+
+The layouts of both levels, the partition's views and the ECO stage took 15
+minutes, the partition's sign-off 22, the top's 51 and the own checks 4
+(from the log's times and the output files' times). The verdicts::
+
+    SIGNOFF PASS xbar_port: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS xbar_top: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``frozen``, not applicable at release 1.0, passed at the top::
+
+    PASS  frozen       3 of 3 items passed, 249 s
+    PASS  goals        ... cells_moved 116 (at most 500), nets_rerouted 9254 (at most 15000)
+
+The top's slowest checks, with the seconds into its run at which each
+ended::
+
+    PASS  ir           2 of 2 items passed, 2683 s
+    PASS  mutants      2 of 2 items passed, 2746 s
+    PASS  drc          3 of 3 items passed, 3058 s
+
+The own checks and the ECO's proofs, as the command printed them::
+
+    scan: all 20 chains flushed
+    scan: all 2 chains flushed
+    PASS gray buses xbar_top: 48 buses, worst delay 161.1 ps (limit 700), worst skew 12.1 ps (limit 150)
+    PASS clocks xbar_top: core_clk insertion 538.1 ps, skew 94.3 ps; rx/tx clocks insertion 188.9 ps, skew 71.9 ps
+    PASS flat timing func slow: setup 27.9 ps, hold 40.3 ps
+    PASS flat timing func fast: setup 222.8 ps, hold 8.5 ps
+    PASS flat timing shift slow: setup 548.2 ps, hold 40.3 ps
+    PASS flat timing shift fast: setup 623.5 ps, hold 8.5 ps
+    PASS targets: utilization 56.4%; channels widest 11.62 um; SLVT share slice 8.3%; IR drop VDD 2.13%; IR drop VSS 2.18%
+    PASS test-compare-release: built  xbar_port/final/xbar_port.def   differs  line 276: ...
+    PASS handoff: 22 of 22 checks passed
+    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register    (five times, equivalence-eco)
+    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free    (equivalence-eco, the RTL)
+    make[1]: *** [Makefile:119: compare-release-port] Error 2
+
+The chain traces read chains 16 and 17 at 2,435 and 1,763 flops, the
+others as at release 1.0, and every chain flushed on the ECO'd netlist. The
+final DEF of the ECO'd top is byte for byte the one of run
+xbar_top_eco_ungated, built earlier from the same commits' scripts.
+
+The partition against release 1.0
+---------------------------------
+
+The partition of run 8 has the same final DEF and views, byte for byte, as
+the build from which ``compare-release-port`` ran on its own. There, the
+partition of commit 9f3577b, rebuilt on twelve threads, compared with this
+one file by file::
+
+    54 of 56 files equal the earlier release's, 2 changed as allowed, 0 differ or are missing
+
+The synthesized netlist, the final DEF, netlist and SPEF, the LEF and the
+three timing views, and every flow input of the partition are equal byte for
+byte, and the GDS is equal but for its dates. The two sign-off inputs that
+changed are the slice's specification and its reference model, whose edits
+since release 1.0 are on the top alone. The partition's sign-off figures
+equal sign-off run 7's (setup +58.8 ps, hold +18.6 ps, 0.39% drop, 11.37 mW).
+
+Figures
+-------
+
+=========================== ======================= ======================
+figure                      release 1.0 (run 7)     release 1.1 (run 8)
+=========================== ======================= ======================
+top setup / hold            +84.8 / +16.1 ps        +37.2 / +8.4 ps
+top placed cells            63,268                  69,849
+top cell area               8,041.6 um2             8,884.6 um2
+top power, workload         386.99 mW               388.40 mW
+top wire length             979,795 um              1,064,377 um
+top drop, VDD / VSS         1.73% / 1.82%           1.74% / 1.82%
+slice drop, VDD / VSS       2.13% / 2.18%           2.13% / 2.18%
+core_clk insertion / skew   520.8 / 78.0 ps         538.1 / 94.3 ps
+flat timing func            +56.2 / +17.4 ps        +27.9 / +8.5 ps
+bench runs (all 12)         48 s                    41.1 s
+mutants, all / control      100% / 90%              96.7% / 90%
+coverage, lines / branches  100% / 99.6%            99.7% / 99.2%
+=========================== ======================= ======================
+
+The mutant draw of release 1.1 has a new survivor, 12: the upper half's
+increment with bit 0 of its constant inverted, so that the upper half never
+counts. No run of the list reaches 65,536 events on one counter; the carry
+run of ``make test-counter-carry``, outside the list, catches it
+(doc/test_plan.rst). 94 and 97 survive as at release 1.0. The bench took
+41.1 s in this run, on a machine that carried other jobs, and 36.8 s in the
+CI run of the same commit; the 40 s aim is a note of sign-off, not a check.
+
+Not judged in full, as at release 1.0: DRC runs on sampled windows, LVS
+traces metal and vias without extracting devices, and the SRAMs rest on
+their typical-only view.
