@@ -808,6 +808,8 @@ after their lower halves, which lengthens chain 16 to 2,435 flops and chain
 17 to 1,763, still shorter than the partitions' chains of 2,666. A new clock
 gate hangs on a new leaf buffer on the branch net above its sibling's leaf,
 at most 12 gates to a leaf as in the rest of the tree, because the old
-leaves were full. On the ECO'd top core_clk's insertion is 539 ps and its
-skew 95.6 ps at the slow corner, against 521 and 78 ps at release 1.0
-(run xbar_top_eco_gates_x4).
+leaves were full. Synthesis of 1.1 clocks 608 of the lower halves
+ungated, so the 1.0 gates in front of them are taken out and those
+registers hang on the gates' leaves. On the ECO'd top core_clk's insertion
+is 538 ps and its skew 94.3 ps at the slow corner, against 521 and 78 ps at
+release 1.0 (run xbar_top_eco_release).
