@@ -13,7 +13,7 @@ plan.
 Unless a figure names another run, it is read from the final layouts of
 release 1.1, runs xbar_port_final_release (the partition, unchanged since
 release 1.0) and xbar_top_eco_release (the slice), which passed sign-off in
-partition and top sign-off run 8 (runs/xbar_release_1_1.rst).
+partition and top sign-off run 10 (runs/xbar_release_1_1.rst).
 
 Hand-off views
 --------------
@@ -200,7 +200,7 @@ A budget counted from the registers' mean clock arrival is written in the
 hand-off constraints with a ``-reference_pin``, a register clock pin near the
 mean at both corners, so the budget moves with the slice's own insertion
 delay. Sign-off also holds the registers on these port paths within 44.4 ps of
-the mean arrival, and top sign-off run 8 found them within 14.4 ps. The timing derates
+the mean arrival, and top sign-off run 10 found them within 14.4 ps. The timing derates
 are 5% on cells and nets, early and late, and 10% on the SRAMs, which have a
 typical view only.
 
@@ -219,7 +219,7 @@ are the partition's supply pins.
 The specification limits the static drop to 3% per rail, and we share it as
 1% inside the partition and 2% in the top, both counted from the bump points.
 At the plan's 0.7 V that is 7 mV and 14 mV. The partition read 0.39%, and
-the top 1.74% on VDD and 1.82% on VSS (sign-off run 8), with 388.4 mW
+the top 1.74% on VDD and 1.82% on VSS (sign-off run 10), with 388.4 mW
 on the workload and 2 mW counted for each SRAM. The split uses the whole 3%,
 so the slice leaves nothing for the parent: the bumps must hold the nominal
 supply, and any drop in the package or in a chip grid ahead of the bumps must
@@ -290,7 +290,7 @@ Limits of the views
   nothing over the slice. The partition's abstract obstructs M1 to M6, and
   its supply pins are its M6 straps.
 * Sign-off checked DRC on 287 of the slice's 1,431 windows and 36 of the
-  partition's 72 (sign-off run 8), and its LVS traced metal and
+  partition's 72 (sign-off run 10), and its LVS traced metal and
   vias without extracting devices. The GDS is therefore checked as far as
   that and no further.
 * Timed from the hand-off netlist, parasitics and shift constraints, the

@@ -63,3 +63,6 @@ xbar_port_signoff_8,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,fd39b87,"
 xbar_top_eco_release,2026-12-21,xbar_top,final,37.2,0,8.4,,0,8884.6,fd39b87,make signoff from a clean clone on twelve threads (release 1.1): release 1.0's top and the ECO stage; final DEF byte for byte that of xbar_top_eco_ungated; 69849 cells; flat timing func +27.9 setup and +8.5 hold; core_clk 538.1 ps and 94.3 ps skew slow; chains 16 and 17 at 2435 and 1763; 20 chains flushed
 xbar_top_signoff_8,2026-12-21,xbar_top,signoff,37.2,0,8.4,,0,8884.6,fd39b87,"SIGNOFF PASS with --record (release 1.1); 29 passed, frozen among them (6903 added, 322 removed, 175 resized, 116 moved, 9254 nets rerouted); IR 1.74% VDD and 1.82% VSS; 388.40 mW; mutants 96.7%/90% (survivors 12, 94, 97); own checks passed but compare-release-port, whose flow stopped under make -j 4 -k; exit 2 after 92 minutes"
 xbar_top_base_power,2026-12-21,xbar_top,signoff,,,,,,,c55e024,"signoff --only power on release 1.0's rebuilt top (partition report from a power and ir run): 296.02 mW on test=workload at TT, against 386.99 mW in sign-off run 7 on the same layout; the release 1.1 top read 297.43 mW the same way (power and ir run of xbar_top_eco_ungated, drop 1.72% VDD and 1.79% VSS)"
+xbar_port_signoff_9,2026-12-21,xbar_port,signoff,,,,,,,890b115,"make signoff from a clean clone of 890b115; the partition's sign-off had ended when the session that ran it ended, and nothing of the run is recorded"
+xbar_port_signoff_10,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,138fac8,"SIGNOFF PASS with --record in make signoff from a clean clone (release 1.1 release run); 26 passed; final DEF byte for byte run 8's; IR 0.39%; 11.37 mW; bench 38.2 s"
+xbar_top_signoff_10,2026-12-21,xbar_top,signoff,37.2,0,8.4,,0,8884.6,138fac8,"SIGNOFF PASS with --record (release 1.1 release run); 29 passed, frozen among them (6903 added, 322 removed, 175 resized, 116 moved, 9254 nets rerouted); final DEF byte for byte run 8's; IR 1.74% VDD and 1.82% VSS; 388.40 mW; bench 39.6 s; every own check passed, compare-release-port 54 of 56 equal and 2 changed as allowed, handoff 22 of 22, seven ECO proofs equivalent; exit 0 after 90.5 minutes"

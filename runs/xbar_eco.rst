@@ -134,7 +134,8 @@ Before and after
 Before is the top of release 1.0: its slack as sign-off read it on the top
 rebuilt from its sources here (run xbar_top_base_slack, equal to sign-off
 run 7's), and its power, wire length and drop from sign-off run 7. After is
-the ECO'd top of release 1.1 from sign-off run 8 (runs/xbar_release_1_1.rst).
+the ECO'd top of release 1.1 from sign-off run 10, whose figures equal run
+8's (runs/xbar_release_1_1.rst).
 Slack is in ps, at the slow (SS), typical (TT) and fast (FF) corners.
 
 ========================== ======================== ========================
@@ -197,15 +198,13 @@ low and the partitions and SRAMs compared at their pins. The 1.1 netlist, its
 copy with every clock gate unfolded into an enable, and the ECO'd netlist,
 unfolded the same way, are proved equal register by register, and the 1.1 RTL
 is proved equal to the unfolded 1.1 netlist with the registers free. The two
-scan lockup latches of the layout are cut, their outputs left free. The
-verdicts of the release run, in order::
-
-    synth_self/unfold_golden: Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
-    synth_self/compare:       Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
-    final/unfold_golden:      Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
-    final/unfold_revised:     Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
-    final/compare:            Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
-    rtl:                      Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free
+scan lockup latches of the layout are cut, their outputs left free. In the
+release run (sign-off run 10) all seven proofs, six register by register
+(synth_self: unfold_golden, unfold_revised, compare; final: unfold_golden,
+unfold_revised, compare) and the one against the RTL with the registers free,
+ended equivalent with exit status 0, and in both chains the golden side's
+23,098 compare points were proved equal; the log lines are in
+tools/logs/eco_proofs_release_1_1.txt.
 
 A direct proof of the ECO'd netlist against the RTL gave no answer (exit 2,
 no relation found between the registers), since the layout's clock gates
