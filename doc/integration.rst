@@ -317,6 +317,8 @@ Known limitations and open items
   (``u_ingress.returned_valid`` stuck at 1). The equivalence checker gave no
   answer on either. The open tools proved both equal to the RTL at harnesses,
   97 only where the input buffer reads ``ing_dest`` (runs/function_closure.rst).
-* The bench's runs take 54 to 60 s, over the 40 s that the test plan aims at.
+* The bench's twelve runs took 39.6 s in the release run of 1.1 (sign-off
+  run 10), under the 40 s that the test plan aims at, but 41.1 s in sign-off
+  run 8 and 45 s in CI on loaded machines (doc/test_plan.rst, Run times).
 * A single flow from one input to one output gets about a sixth of the line
   rate, since its VOQ holds four credits (the plan, VOQ loop budget).

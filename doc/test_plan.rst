@@ -319,9 +319,12 @@ test_mode  0.6     reset_tx 5 1.7
 ========== ======= ========== =======
 
 A rerun of the same bench on a loaded machine gave 44.7 s, every run 10% to
-50% slower. The bench time is therefore under 40 s only on a quiet machine,
-and its margin of about 1 s is smaller than the scatter between runs. This
-is a miss. The release run's figure is in the README (Status).
+50% slower. The same bench read 41.1 s in sign-off run 8, 39.6 s in sign-off
+run 10 (the release run of 1.1), and 45 s in CI at commit af6e23c, where it
+runs beside the mutant draw and coverage. The bench time is therefore under
+40 s only on a quiet machine, and its margin is smaller than the scatter
+between runs: the release run met the aim, but it is not held reliably, and
+this stands as a weakness.
 
 Scoreboard
 ----------

@@ -70,6 +70,9 @@ final DEFs of the partition and of the ECO'd top are byte for byte those of
 sign-off run 8, and runs/signoff.csv, which the run rewrote with its figures,
 came out unchanged from run 8's; the top's DEF is also the one of run
 xbar_top_eco_ungated, built earlier from the same commits' scripts.
+``make doc-tables RUN=xbar_top_eco_release PORT_RUN=xbar_port_final_release``,
+run afterwards in the same clone on run 10's layouts, rewrote the clock table
+(doc/clocks.rst) and the Gray bus table (doc/gray_buses.rst) unchanged.
 
 The partition against release 1.0
 ---------------------------------
@@ -113,9 +116,9 @@ counts. No run of the list reaches 65,536 events on one counter; the carry
 run of ``make test-counter-carry``, outside the list, catches it
 (doc/test_plan.rst). 94 and 97 survive as at release 1.0. The bench's
 twelve runs took 39.6 s in this run (sign-off's rtl_simulation_s figure), 41.1
-s in sign-off run 8 on a machine that carried other jobs, and 36.8 s in CI at
-fd39b87; the 40 s aim is a note of sign-off, not a check, and the margin
-under it is small.
+s in sign-off run 8 on a machine that carried other jobs, 36.8 s in CI at
+fd39b87 and 45 s in CI at af6e23c; the 40 s aim is a note of sign-off, not a
+check, and it is not held reliably (doc/test_plan.rst, Run times).
 
 Not judged in full, as at release 1.0: DRC runs on sampled windows, LVS
 traces metal and vias without extracting devices, and the SRAMs rest on
