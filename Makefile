@@ -15,7 +15,6 @@ all: place-xbar_port place-xbar_top
 
 -include tools/flow.mk
 -include tools/top.mk
--include tools/eco.mk
 -include tools/scan.mk
 -include tools/reports.mk
 -include tools/handoff.mk
@@ -39,16 +38,16 @@ cpu_count = $(shell echo $(1) | awk -F- '{ print ($$2 == "" ? 1 : $$2 - $$1 + 1)
 # too, since the bench tests the partition where it stands.
 ci-function: ci-function-top ci-coverage ci-mutants ci-function-port
 
-ci-function-top: eco-src
-	taskset -c $(CI_BENCH_CPUS) signoff run signoff/xbar_top_eco.toml --only lock,design,bench \
+ci-function-top:
+	taskset -c $(CI_BENCH_CPUS) signoff run signoff/xbar_top.toml --only lock,design,bench \
 		-j $(call cpu_count,$(CI_BENCH_CPUS)) --out $(BUILD)/ci/xbar_top.function
 
-ci-coverage: eco-src
-	taskset -c $(CI_COVERAGE_CPUS) signoff run signoff/xbar_top_eco.toml --only coverage \
+ci-coverage:
+	taskset -c $(CI_COVERAGE_CPUS) signoff run signoff/xbar_top.toml --only coverage \
 		-j $(call cpu_count,$(CI_COVERAGE_CPUS)) --out $(BUILD)/ci/xbar_top.coverage
 
-ci-mutants: eco-src
-	taskset -c $(CI_MUTANT_CPUS) signoff run signoff/xbar_top_eco.toml --only mutants \
+ci-mutants:
+	taskset -c $(CI_MUTANT_CPUS) signoff run signoff/xbar_top.toml --only mutants \
 		-j $(call cpu_count,$(CI_MUTANT_CPUS)) --out $(BUILD)/ci/xbar_top.mutants
 
 ci-function-port:
@@ -80,25 +79,24 @@ ci-layout-top: ci-layout-port ci-layout-synth-top
 	$(MAKE) $(CI_LAYOUT) ci-floorplan early-xbar_top
 
 ci:
-	$(MAKE) --no-print-directory eco-src
 	$(MAKE) -j 9 --output-sync=target ci-model ci-mutants ci-function-top ci-coverage ci-function-port \
 		ci-layout-port-checks ci-layout-top
 
-# From a clean checkout: the partition and the top of release 1.0 to their
-# routed layouts, the ECO of release 1.1 on the top (tools/eco.mk) and its GDS,
-# sign-off of the partition, then of the ECO'd top (which needs the
-# partition's run), then the own checks, the ECO's proofs, the reports and the
-# hand-off views. Every step runs even when one before it fails.
+# From a clean checkout: the partition (release 1.0's) and the top to their
+# routed layouts and GDS, sign-off of the partition, then of the top (which
+# needs the partition's run), then the own checks, the partition's comparison
+# with release 1.0, the reports and the hand-off views. Every step runs even
+# when one before it fails.
 signoff:
 	$(MAKE) final-xbar_port
 	$(MAKE) views-xbar_port VIEWS_FROM=final
-	$(MAKE) final-eco-xbar_top
+	$(MAKE) final-xbar_top
 	status=0; \
 	signoff run signoff/xbar_port.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_port || status=1; \
-	signoff run signoff/xbar_top_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
+	signoff run signoff/xbar_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
 	$(MAKE) -k -j 4 scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
-		eco-points equivalence-eco compare-release-port test-compare-release \
+		compare-release-port test-compare-release \
 		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
 	exit $$status
 
@@ -125,7 +123,11 @@ compare-release-port:
 	$(PYTHON) scripts/compare_release.py --base $(RELEASE_BASE_DIR) --build $(BUILD) --built $(PORT_COMPARED) \
 		--built-dirs xbar_port/inputs --out $(BUILD)/reports/compare_release_port.txt \
 		--may-differ "doc/plan.rst=the slice's specification, whose edits since 1.0 are on the top alone" \
-		"model/xbar_model.py=the slice's reference model, whose edits since 1.0 are on the registers of the top"
+		"model/xbar_model.py=the slice's reference model, whose edits since 1.0 are on the registers of the top" \
+		"designs/xbar_port.json=the bench that tests the partition where it stands, which is the slice's since 1.1" \
+		"tb/xbar_tb.sv=the slice's bench, release 1.1's" "tb/xbar_tb_pkg.sv=the slice's bench, release 1.1's" \
+		"tb/xbar_line_card.sv=the slice's bench, release 1.1's" "tb/xbar_apb_driver.sv=the slice's bench, release 1.1's" \
+		"rtl/xbar_registers.sv=the top's register block, with the counters of release 1.1"
 
 # The comparison on a bad input: one partition cell a site off must fail it
 .PHONY: test-compare-release
@@ -143,16 +145,16 @@ test-compare-release:
 	grep -q "xbar_port.def *differs" $(BUILD)/test_compare/report.txt
 	echo "PASS test-compare-release: $$(grep 'xbar_port.def' $(BUILD)/test_compare/report.txt)"
 
-# The 1.1 counters run on a copy of the 1.1 RTL whose counter loses an event
-# met by a read: every seed must fail (seed 3 does not, a listed miss)
+# The counters run on a copy of the RTL whose counter loses an event met by a
+# read: every seed must fail (seed 3 does not, a listed miss)
 .PHONY: test-counters-faults
-test-counters-faults: eco-src
+test-counters-faults:
 	sh tests/cases/counters_faults.sh $(BUILD)/tests/counters_faults
 
 # The carry of a counter into its upper half: a bench run outside sign-off's
-# twelve (70,000 cells, about 113 s) on the 1.1 RTL and on the carry mutant
+# twelve (70,000 cells, about 113 s) on the RTL and on the carry mutant
 .PHONY: test-counter-carry
-test-counter-carry: eco-src
+test-counter-carry:
 	sh tests/cases/counter_carry.sh $(BUILD)/tests/counter_carry
 
 clean:

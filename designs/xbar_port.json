@@ -96,12 +96,12 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=reset_tx +seed=5",
-      "+test=reset_apb",
       "+test=hotspot",
       "+test=errors",
       "+test=apb",
       "+test=model",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

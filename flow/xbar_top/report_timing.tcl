@@ -16,7 +16,7 @@ if { $stage ne "placed" } {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_INPUTS)/layer_rc.tcl
-if { $stage in {final eco_final} } {
+if { $stage eq "final" } {
   read_spef $::env(TOP_SPEF)
 } elseif { $stage eq "routed" } {
   # An extraction in this session left the clock trunks at a sixth of the capacitance that

@@ -29,35 +29,6 @@ proc draw_top {} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Instances/StdCells/*" visible false
   }
-  # The cells that an ECO added, highlighted without wires, over the box that
-  # holds all but the farthest 2% of them on each side
-  set area {}
-  if { [info exists ::env(IMAGE_CELLS)] && $::env(IMAGE_CELLS) ne "" } {
-    gui::set_display_controls "Layers/*" visible false
-    set block [ord::get_db_block]
-    set xs {}
-    set ys {}
-    set handle [open $::env(IMAGE_CELLS)]
-    foreach name [split [string trim [read $handle]] "\n"] {
-      set inst [$block findInst $name]
-      if { $inst eq "NULL" } {
-        error "no instance $name in the layout"
-      }
-      gui::highlight_inst $name 0
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    close $handle
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set low [expr { [llength $xs] / 50 }]
-    set high [expr { [llength $xs] - 1 - $low }]
-    set unit [$block getDbUnitsPerMicron]
-    set margin 10
-    set area [list -area [list [expr { [lindex $xs $low] / $unit - $margin }] [expr { [lindex $ys $low] / $unit - $margin }] \
-      [expr { [lindex $xs $high] / $unit + $margin }] [expr { [lindex $ys $high] / $unit + $margin }]]]
-  }
-  save_image -width $::env(IMAGE_WIDTH) {*}$area $::env(IMAGE)
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 }
 gui::show draw_top false

@@ -1,27 +1,25 @@
 #!/bin/sh
 # The carry run of the 1.1 bench on the 1.1 RTL, which must pass, and on the
-# carry mutant, which must fail: counter_carry.sh [OUT]. Needs make eco-src.
+# carry mutant, which must fail: counter_carry.sh [OUT]. Run from the repository's root.
 set -e
 out=${1:-build/tests/counter_carry}
 cpus=${TESTS_CPUS:-12-14}
 jobs=${TESTS_JOBS:-3}
-src=build/eco/src
-test -f "$src/done" || { echo "counter_carry: no 1.1 sources in $src (make eco-src)"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out/tree" "$out/mutant"
 
-# copies of the 1.1 sources, the bench with the carry run, never rtl/ or tb/ themselves
-cp -r "$src/rtl" "$src/tb" "$out/tree/"
+# copies of the sources, the bench with the carry run, never rtl/ or tb/ themselves
+cp -r rtl tb "$out/tree/"
 patch -s -p1 -d "$out/tree" < tests/cases/counter_carry_bench.patch
-cp -r "$src/rtl" "$out/mutant/rtl"
+cp -r rtl "$out/mutant/rtl"
 patch -s -p1 -d "$out/mutant" < tests/cases/counter_carry_mutant.patch
 tb="$out/tree/tb/xbar_tb_pkg.sv $out/tree/tb/xbar_line_card.sv $out/tree/tb/xbar_apb_driver.sv $out/tree/tb/xbar_tb.sv"
 
 build() {
-  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/xbar_top_eco.json"))["files"]))' | sed "s#$src/rtl/#$2/#g")
+  rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s#rtl/#$2/#g")
   taskset -c "$cpus" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$jobs" --Mdir "$out/$1/obj" --top-module xbar_tb -o bench \
-    -I"$out/tree/tb" -I"$2" "$2/macro/fakeregfile_128x64.sv" $rtl $tb > "$out/$1/build.log" 2>&1
+    -I"$out/tree/tb" -I"$2" tb/scan/asap7_clock_gate.v "$2/macro/fakeregfile_128x64.sv" $rtl $tb > "$out/$1/build.log" 2>&1
 }
 
 # A build that fails leaves no bench, so its run below fails too.

@@ -1,26 +1,24 @@
 #!/bin/sh
 # The counters run of release 1.1 on a copy of its RTL with a counter that
-# loses an event met by a read: counters_faults.sh [OUT]. Needs make eco-src.
+# loses an event met by a read: counters_faults.sh [OUT]. Run from the repository's root.
 set -e
 out=${1:-build/tests/counters_faults}
 cpus=${TESTS_CPUS:-11-14}
 jobs=${TESTS_JOBS:-4}
-src=build/eco/src
-test -f "$src/done" || { echo "counters_faults: no 1.1 sources in $src (make eco-src)"; exit 1; }
 rm -rf "$out/tree"
 mkdir -p "$out/tree"
 
-# patched copy of the 1.1 sources, never rtl/ itself
-cp -r "$src/rtl" "$out/tree/rtl"
+# patched copy of the sources, never rtl/ itself
+cp -r rtl "$out/tree/rtl"
 patch -s -p1 -d "$out/tree" < tests/cases/counters_event_lost.patch
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("designs/xbar_top_eco.json"))["files"]))' | sed "s#$src/rtl/#$out/tree/rtl/#g")
-tb="$src/tb/xbar_tb_pkg.sv $src/tb/xbar_line_card.sv $src/tb/xbar_apb_driver.sv $src/tb/xbar_tb.sv"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s#rtl/#$out/tree/rtl/#g")
+tb="tb/xbar_tb_pkg.sv tb/xbar_line_card.sv tb/xbar_apb_driver.sv tb/xbar_tb.sv"
 
 rm -rf "$out/obj"
 taskset -c "$cpus" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$jobs" --Mdir "$out/obj" --top-module xbar_tb -o bench \
-  -I"$src/tb" -I"$out/tree/rtl" "$out/tree/rtl/macro/fakeregfile_128x64.sv" $rtl $tb > "$out/build.log" 2>&1
+  -I tb -I"$out/tree/rtl" tb/scan/asap7_clock_gate.v "$out/tree/rtl/macro/fakeregfile_128x64.sv" $rtl $tb > "$out/build.log" 2>&1
 
 # Every seed must fail. The lost events show in the counts at rest, whatever
 # read met them.

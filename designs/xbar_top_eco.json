@@ -1,383 +1,0 @@
-{
-  "top": "xbar_top",
-  "files": [
-    "build/eco/src/rtl/xbar_port_pkg.sv",
-    "build/eco/src/rtl/xbar_sync.sv",
-    "build/eco/src/rtl/xbar_reset_sync.sv",
-    "build/eco/src/rtl/xbar_clock_mux.sv",
-    "build/eco/src/rtl/xbar_rx_lane.sv",
-    "build/eco/src/rtl/xbar_deskew.sv",
-    "build/eco/src/rtl/xbar_ingress.sv",
-    "build/eco/src/rtl/xbar_egress.sv",
-    "build/eco/src/rtl/xbar_tx_fifo.sv",
-    "build/eco/src/rtl/xbar_tx_lanes.sv",
-    "build/eco/src/rtl/xbar_port.sv",
-    "build/eco/src/rtl/xbar_buffer_ram.sv",
-    "build/eco/src/rtl/xbar_reset_pipe.sv",
-    "build/eco/src/rtl/xbar_input_buffer.sv",
-    "build/eco/src/rtl/xbar_output_buffer.sv",
-    "build/eco/src/rtl/xbar_arbiter.sv",
-    "build/eco/src/rtl/xbar_crossbar.sv",
-    "build/eco/src/rtl/xbar_apb.sv",
-    "build/eco/src/rtl/xbar_registers.sv",
-    "build/eco/src/rtl/xbar_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.888,
-      "target_ns": 0.888
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "p0_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p0_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p0_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p0_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p0_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p1_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p1_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p1_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p1_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p1_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p2_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p2_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p2_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p2_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p2_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p3_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p3_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p3_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p3_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p3_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p4_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p4_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p4_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p4_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p4_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p5_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p5_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p5_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p5_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p5_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p6_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p6_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p6_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p6_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p6_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p7_rx0_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p7_rx1_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p7_rx2_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p7_rx3_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "p7_tx_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
-    },
-    {
-      "port": "test_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p0_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p0_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p1_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p1_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p2_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p2_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p3_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p3_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p4_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p4_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p5_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p5_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p6_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p6_tx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p7_rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "p7_tx_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "xbar_tb",
-    "files": [
-      "build/eco/src/tb/xbar_tb_pkg.sv",
-      "build/eco/src/tb/xbar_line_card.sv",
-      "build/eco/src/tb/xbar_apb_driver.sv",
-      "build/eco/src/tb/xbar_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=skew",
-      "+test=reset_core",
-      "+test=reset_rx",
-      "+test=reset_tx",
-      "+test=reset_tx +seed=5",
-      "+test=hotspot",
-      "+test=errors",
-      "+test=apb",
-      "+test=model",
-      "+test=test_mode",
-      "+test=counters"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/xbar_model.py",
-  "macros": [
-    "fakeregfile_128x64",
-    "xbar_port"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/xbar_top/config.mk",
-    "sdc": [
-      "constraints/xbar_top/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_throughput_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
