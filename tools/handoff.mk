@@ -14,7 +14,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_PORT := $(HANDOFF_DIR)/xbar_port
 HANDOFF_TOP := $(HANDOFF_DIR)/xbar_top
 HANDOFF_PORT_RESULTS := $(BUILD)/xbar_port/results/asap7/xbar_port/base
-HANDOFF_TOP_RESULTS := $(ECO_RESULTS)
+HANDOFF_TOP_RESULTS := $(BUILD)/xbar_top/results/asap7/xbar_top/base
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_NLDM := $(HANDOFF_PLATFORM)/lib/NLDM
@@ -44,7 +44,7 @@ $(HANDOFF_PORT_RESULTS)/6_final.odb:
 
 # The top's layout takes the partition's, so the two never run side by side.
 $(HANDOFF_TOP_RESULTS)/6_final.odb: | $(HANDOFF_PORT_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory final-eco-xbar_top
+	$(MAKE) --no-print-directory final-xbar_top
 
 # $(call handoff_read_back,LEVEL,VIEWS,MODE,OUT) reads one level's views back with one mode's constraints
 handoff_read_back = HANDOFF_CELL=$(1) \

@@ -22,7 +22,7 @@ REPORT_RC := $(REPORT_PLATFORM)/setRC.tcl
 # Newest database of each level
 report_newest = $(shell ls -t $(foreach stage,6_final 5_route 4_cts 3_place 3_6_place_repair_timing,$(1)/$(stage).odb) 2>/dev/null | head -1)
 REPORT_PORT_RESULTS := $(BUILD)/xbar_port/results/asap7/xbar_port/base
-REPORT_TOP_RESULTS := $(ECO_RESULTS)
+REPORT_TOP_RESULTS := $(BUILD)/xbar_top/results/asap7/xbar_top/base
 REPORT_PORT_DB ?= $(call report_newest,$(REPORT_PORT_RESULTS))
 REPORT_TOP_DB ?= $(call report_newest,$(REPORT_TOP_RESULTS))
 REPORT_PORT_SDC ?= constraints/xbar_port/func.sdc
@@ -31,7 +31,7 @@ REPORT_TOP_PORT_LIB_slow ?= $(BUILD)/xbar_top/inputs/xbar_port_slow.lib
 REPORT_TOP_PORT_LIB_fast ?= $(BUILD)/xbar_top/inputs/xbar_port_fast.lib
 REPORT_TOP_PORT_LEF ?= $(BUILD)/xbar_top/inputs/xbar_port.lef
 REPORT_PORT_DEF ?= $(firstword $(wildcard $(BUILD)/xbar_port/final/xbar_port.def $(BUILD)/xbar_port/place/xbar_port.def))
-REPORT_TOP_DEF ?= $(firstword $(wildcard $(ECO_FINAL)/xbar_top.def $(BUILD)/xbar_top/placed.def))
+REPORT_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/xbar_top/final/xbar_top.def $(BUILD)/xbar_top/placed.def))
 
 # Clocks are propagated from the clock tree on. A level whose newest database
 # is the final one is read with the flow's SPEF from the same run, and any other

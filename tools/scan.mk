@@ -12,8 +12,7 @@ SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 	OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\
 	$(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 SCAN_PORT_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/xbar_port.json"))["files"]))')
-# The top's RTL is release 1.1's, in the copy that eco-src patches
-SCAN_TOP_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.load(open("designs/xbar_top_eco.json"))["files"]))')
+SCAN_TOP_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: scan-chains-xbar_port scan-flush-xbar_port scan-flush-bad-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 	scan-flush-bad-xbar_top scan-enable-bad-xbar_port \
@@ -25,10 +24,9 @@ SCAN_TOP_FILES := $(shell $(SCAN_PYTHON) -c 'import json; print(" ".join(json.lo
 SCAN_PORT_NETLIST ?= $(firstword $(wildcard $(BUILD)/xbar_port/results/asap7/xbar_port/base/6_final.v) \
 	$(BUILD)/xbar_port/place/xbar_port.v)
 SCAN_PORT_LOG ?= $(BUILD)/xbar_port/logs/asap7/xbar_port/base/4_1_cts.log
-# The top's final netlist is the ECO'd one, whose chain lengths the ECO's
-# netlist step writes from the base's stitching log.
-SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.v) $(BUILD)/xbar_top/place/xbar_top.v)
-SCAN_TOP_LOG ?= $(if $(wildcard $(ECO_RESULTS)/6_final.v),$(ECO_STITCH),$(BUILD)/xbar_top/logs/asap7/xbar_top/base/4_1_cts.log)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/xbar_top/results/asap7/xbar_top/base/6_final.v) \
+	$(BUILD)/xbar_top/place/xbar_top.v)
+SCAN_TOP_LOG ?= $(BUILD)/xbar_top/logs/asap7/xbar_top/base/4_1_cts.log
 
 scan_need = test -s $(1) || { echo "scan: no $(2) at $(1)"; exit 1; }
 
@@ -181,7 +179,7 @@ scan_xcheck = mkdir -p $(SCAN_XCHECK)/$(1) && \
 		$(3) $(2) tb/scan/reset_xcheck_tb.sv > $(SCAN_XCHECK)/$(1)/xcheck.log 2>&1
 scan_xcheck_show = grep -h 'xcheck: ' $(SCAN_XCHECK)/$(1)/xcheck.log | tail -3
 
-scan-xcheck-rtl: $(ECO_SRC)/done
+scan-xcheck-rtl:
 	$(call scan_xcheck,xbar_port_rtl,$(SCAN_PORT_FILES),) || { $(call scan_xcheck_show,xbar_port_rtl); exit 1; }
 	$(call scan_xcheck_show,xbar_port_rtl)
 	$(call scan_xcheck,xbar_top_rtl,$(SCAN_TOP_SIM_FILES),-DXCHECK_TOP) || { $(call scan_xcheck_show,xbar_top_rtl); exit 1; }
