@@ -127,7 +127,9 @@ compare-release-port:
 		"designs/xbar_port.json=the bench that tests the partition where it stands, which is the slice's since 1.1" \
 		"tb/xbar_tb.sv=the slice's bench, release 1.1's" "tb/xbar_tb_pkg.sv=the slice's bench, release 1.1's" \
 		"tb/xbar_line_card.sv=the slice's bench, release 1.1's" "tb/xbar_apb_driver.sv=the slice's bench, release 1.1's" \
-		"rtl/xbar_registers.sv=the top's register block, with the counters of release 1.1"
+		"rtl/xbar_registers.sv=the top's register block, with the counters of release 1.1" \
+		"rtl/xbar_buffer_ram.sv=the top's cell buffer, with the SRAM clock gates of release 1.2" \
+		"rtl/xbar_clock_gate.sv=the SRAM clock gate of release 1.2, in the top"
 
 # The comparison on a bad input: one partition cell a site off must fail it
 .PHONY: test-compare-release

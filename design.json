@@ -12,6 +12,7 @@
     "rtl/xbar_tx_fifo.sv",
     "rtl/xbar_tx_lanes.sv",
     "rtl/xbar_port.sv",
+    "rtl/xbar_clock_gate.sv",
     "rtl/xbar_buffer_ram.sv",
     "rtl/xbar_reset_pipe.sv",
     "rtl/xbar_input_buffer.sv",

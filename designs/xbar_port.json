@@ -71,6 +71,7 @@
   "bench": {
     "top": "xbar_tb",
     "files": [
+      "rtl/xbar_clock_gate.sv",
       "rtl/xbar_buffer_ram.sv",
       "rtl/xbar_reset_pipe.sv",
       "rtl/xbar_input_buffer.sv",

@@ -813,3 +813,83 @@ ungated, so the 1.0 gates in front of them are taken out and those
 registers hang on the gates' leaves. On the ECO'd top core_clk's insertion
 is 538 ps and its skew 94.3 ps at the slow corner, against 521 and 78 ps at
 release 1.0 (run xbar_top_eco_release).
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power and changes no function. The register map, the ID
+register (32'h5842_0002), the bench and every latency stay as in release 1.1.
+At 1.1 the slice draws 388.4 mW on the bench's workload at the typical corner
+(top sign-off run 10), and the SRAMs take about 263 mW of it. The SRAM's
+Liberty view charges 1.345 pJ on every rising and every falling edge of rclk
+and of wclk, whether or not the cycle reads or writes, which is 6.05 mW per
+SRAM and 194 mW for the 32. At line rate a buffer is written in 4 of every 9
+core cycles and read about as often, so more than half of those edges do no
+work. The partition stays release 1.0's, and the top is laid out again from
+the 1.2 sources by its own flow.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM's wclk comes through a clock gate of its own, enabled by the
+buffer's write enable, and its rclk through another, enabled by the read
+enable. That is 64 gates for the 32 SRAMs, each driving one clock pin. A gate
+(``xbar_clock_gate``) is the kit's integrated clock gate: a latch that is
+open while the clock is low, and an AND of the latch and the clock.
+Simulation takes the cell's model, which is that latch and AND. One gate for
+both clocks, enabled by a write or a read, would leave the clocks running in
+0.4425 x 2 - 0.4425^2 = 69% of cycles at line rate, since writes and reads
+come nearly independently, and the slice would draw about 328 mW. Separate
+gates bring it to about 280 mW by the same view.
+
+A gate's enable is the write or read enable that its SRAM samples at the
+same rising edge, so every access clocks its SRAM exactly as before and no
+latency changes. The latch takes the enable while the clock is low, in the
+second half of the cycle before the edge, and holds it while the clock is
+high, so the gated clock carries whole pulses only. The enable must therefore
+arrive before the edge at the gate's clock pin, by the gate's setup time, and
+stay until the latch has closed. Both are ordinary paths in the constraints,
+setup at the slow corner and hold at the fast one, with no exception. The
+gate's clock pin sees the edge one gate delay before the SRAM's pin does, so
+an enable has that much less setup time at the gate than at the SRAM's own
+wen or ren pin.
+
+In a cycle without a write, wclk gets no edge and the memory holds. In a
+cycle without a read, rclk gets no edge and the read data holds the word of
+the last read. Nothing reads it then: both buffers take read data only in the
+cycle after a read, which a read valid registered from the read enable marks,
+as at release 1.1. The SRAM model in rtl/macro behaves as the Liberty view
+does. Its read data changes only on an rclk edge with ren high, its memory
+only on a wclk edge with wen high, and a read of the word being written
+returns the old word.
+
+While shifting, scan_en holds every clock gate open at its test enable, the
+SRAMs' gates too, so the SRAMs are clocked in every shift cycle as they were
+at release 1.1. What they read or write then is not part of the scan state,
+and the SRAMs are on no chain. In capture the gates follow their enables as
+in func. The RTL ties the test enable low, and the layout joins it to
+scan_en with every other gate's.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAMs keep the lead that release 1.0 gave them (As built, above). Each
+column's tap feeds a root of its own for its eight SRAMs, one buffer ahead of
+the register roots. At 1.0 and 1.1 a driver beside each SRAM, fed from that
+root, drove the SRAM's two clock pins. At 1.2 the SRAM's two gates stand in
+the driver's place, beside the SRAM row's edge outside the pair's channel,
+and are sized so that the SRAM pins see the edge where the driver gave it,
+about 434 to 465 ps at the slow corner. If the tree builder took the gates'
+clock pins as ordinary sinks, each SRAM would come one gate delay after the
+registers, at about 575 ps with a gate sized for a pair, which is 135 ps of
+skew against the limit of 100 and about 60 ps less hold into the SRAMs at the
+fast corner. Only the register tree, with the counters' clock gates, is
+built by the tree builder.
+
+Power
+~~~~~
+
+The aim is at most 300 mW on the sign-off workload, a goal on power_mw in the
+top's sign-off configuration. The figures rest on the SRAM's typical-only
+Liberty view, whose clock energy has no enable condition, so the saving is an
+estimate on that view.

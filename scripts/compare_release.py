@@ -107,8 +107,9 @@ def main():
         if relative.startswith('build/'):
             continue
         verdict, note = compare(relative, arguments.base, arguments.source, roots)
-        if verdict == 'differs' and relative in allowed:
-            verdict, note = 'changed', f'{allowed[relative]} ({note})'
+        new_file = verdict == 'missing' and (arguments.source / relative).is_file()
+        if (verdict == 'differs' or new_file) and relative in allowed:
+            verdict, note = 'changed', f'{allowed[relative]} ({"new" if new_file else note})'
         rows.append(('input', relative, verdict, note))
     built = list(arguments.built)
     for folder in arguments.built_dirs:

@@ -130,3 +130,8 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "accesses are whole words, so the byte address bits go unused; the slave starts an access in the setup phase, which already holds address and data, so it needs no penable; no register holds more than pwdata[7:0], and a write to a counter is ignored"
+
+# Release 1.2's aim for the SRAM clock gates, on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 300
