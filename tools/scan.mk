@@ -173,7 +173,7 @@ scan-flush-bad-xbar_top: $(SCAN_CHAINS)/xbar_top.expect $(SCAN_KIT_MODELS)
 # assertions are left out: they fire on the unknown reset of the first core
 # cycles, before the reset synchronizers hold 0.
 SCAN_XCHECK := $(SCAN_BUILD)/xcheck
-SCAN_TOP_SIM_FILES = $(SCAN_TOP_FILES) rtl/macro/fakeregfile_128x64.sv
+SCAN_TOP_SIM_FILES = tb/scan/asap7_clock_gate.v $(SCAN_TOP_FILES) rtl/macro/fakeregfile_128x64.sv
 scan_xcheck = mkdir -p $(SCAN_XCHECK)/$(1) && \
 	$(SCAN_PIN) poppy sim --top reset_xcheck_tb --threads $(SCAN_THREADS) --seed 1 --timescale 1ns/1ps --no-assert \
 		$(3) $(2) tb/scan/reset_xcheck_tb.sv > $(SCAN_XCHECK)/$(1)/xcheck.log 2>&1
