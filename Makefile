@@ -56,6 +56,7 @@ ci-function-port:
 
 ci-model:
 	taskset -c $(CI_PORT_CPUS) python3 -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) --no-print-directory test-sram-model SRAM_MODEL_CPUS=$(CI_PORT_CPUS)
 
 # The partition through global placement with its checks, its equivalence
 # proof, early sign-off at both levels and the floorplan check. Each flow call
@@ -96,7 +97,7 @@ signoff:
 	signoff run signoff/xbar_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
 	$(MAKE) -k -j 4 scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
-		compare-release-port test-compare-release \
+		compare-release-port test-compare-release test-sram-model \
 		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
 	exit $$status
 
