@@ -98,3 +98,47 @@ bench-faults:
 comma := ,
 
 .PHONY: proof-mutants proof-faults bench-faults
+
+# SRAM model against its Liberty view, and the buffer RAM's gated SRAM clocks.
+# The model in rtl/macro has to pass, and a copy whose read data follows every
+# rclk edge, ren or not, has to fail on that. A run that ends without the
+# bench's verdict fails the target either way. patch won't write through the
+# build folder's link, hence the real path.
+SRAM_MODEL_DIR := $(tests_real)/sram_model
+SRAM_MODEL_CPUS ?= 12-14
+SRAM_MODEL_SEED ?= 1
+SRAM_MODEL_TIMEOUT ?= 120
+SRAM_MODEL_PIN = taskset -c $(SRAM_MODEL_CPUS)
+SRAM_MODEL_FILES := tb/scan/asap7_clock_gate.v rtl/xbar_clock_gate.sv rtl/xbar_buffer_ram.sv tests/cases/sram_model_tb.sv
+
+# $(call sram_model_sim,RUN,MODEL) leaves RUN.f and RUN.log
+sram_model_sim = printf '%s\n' $(2) $(SRAM_MODEL_FILES) > $(SRAM_MODEL_DIR)/$(1).f && \
+	$(SRAM_MODEL_PIN) timeout $(SRAM_MODEL_TIMEOUT) poppy sim -f $(SRAM_MODEL_DIR)/$(1).f --top sram_model_tb \
+		--seed $(SRAM_MODEL_SEED) --threads 1 --timescale 1ns/1ps > $(SRAM_MODEL_DIR)/$(1).log 2>&1
+sram_model_show = grep -m1 -o 'sram_model: .*' $(SRAM_MODEL_DIR)/$(1).log || tail -3 $(SRAM_MODEL_DIR)/$(1).log
+
+test-sram-model:
+	rm -rf $(SRAM_MODEL_DIR) && mkdir -p $(SRAM_MODEL_DIR)
+	patch -s -o $(SRAM_MODEL_DIR)/fakeregfile_128x64.sv rtl/macro/fakeregfile_128x64.sv \
+		tests/cases/sram_model_read_without_ren.patch
+	@status=0; \
+	if $(call sram_model_sim,good,rtl/macro/fakeregfile_128x64.sv) && \
+		grep -q 'sram_model: PASS' $(SRAM_MODEL_DIR)/good.log; then \
+		echo "sram-model good: PASS"; \
+		grep -h 'sram_model: \(model\|buffer\) ' $(SRAM_MODEL_DIR)/good.log; \
+	else \
+		status=1; echo "sram-model good: FAIL, see $(SRAM_MODEL_DIR)/good.log"; \
+		$(call sram_model_show,good); \
+	fi; \
+	if $(call sram_model_sim,bad,$(SRAM_MODEL_DIR)/fakeregfile_128x64.sv); then \
+		status=1; echo "sram-model bad: PASS, the bench missed read data that changes without ren"; \
+	elif grep -q 'sram_model: FAIL' $(SRAM_MODEL_DIR)/bad.log && \
+		grep -q 'sram_model: model: rdata_out changed .* without ren_in' $(SRAM_MODEL_DIR)/bad.log; then \
+		echo "sram-model bad: FAIL, as required: $$(grep -m1 -o 'rdata_out changed .* without ren_in' $(SRAM_MODEL_DIR)/bad.log)"; \
+	else \
+		status=1; echo "sram-model bad: no verdict on read data without ren, see $(SRAM_MODEL_DIR)/bad.log"; \
+		$(call sram_model_show,bad); \
+	fi; \
+	exit $$status
+
+.PHONY: test-sram-model
