@@ -99,6 +99,7 @@ signoff:
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
 		compare-release-port test-compare-release test-sram-model \
 		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
+	$(MAKE) compare-abstract test-compare-abstract || status=1; \
 	exit $$status
 
 # The partition of release 1.0, rebuilt from its own commit at the same thread
@@ -131,6 +132,24 @@ compare-release-port:
 		"rtl/xbar_registers.sv=the top's register block, with the counters of release 1.1" \
 		"rtl/xbar_buffer_ram.sv=the top's cell buffer, with the SRAM clock gates of release 1.2" \
 		"rtl/xbar_clock_gate.sv=the SRAM clock gate of release 1.2, in the top"
+
+# The slice's abstract against release 1.1's: outline, pins and obstructions of
+# the hand-off LEF must equal the digest of release 1.1's, so that chip
+# integration keeps its abstract
+ABSTRACT_DIGEST := runs/abstract_xbar_top_release_1_1.txt
+.PHONY: compare-abstract test-compare-abstract
+compare-abstract:
+	$(PYTHON) scripts/compare_abstract.py --lef $(BUILD)/handoff/xbar_top/xbar_top.lef --digest $(ABSTRACT_DIGEST) \
+		--out $(BUILD)/reports/compare_abstract.txt
+
+# The same on a copy with one pin a track off, which must fail
+test-compare-abstract:
+	mkdir -p $(BUILD)/test_abstract
+	$(PYTHON) tests/cases/abstract_moved_pin.py $(BUILD)/handoff/xbar_top/xbar_top.lef $(BUILD)/test_abstract/moved.lef
+	if $(PYTHON) scripts/compare_abstract.py --lef $(BUILD)/test_abstract/moved.lef --digest $(ABSTRACT_DIGEST) \
+		> $(BUILD)/test_abstract/report.txt; then echo "FAIL test-compare-abstract: a moved pin passed"; exit 1; fi
+	grep -q "^pins_sha256 *differs" $(BUILD)/test_abstract/report.txt
+	echo "PASS test-compare-abstract: $$(grep '^pins_sha256' $(BUILD)/test_abstract/report.txt | cut -c1-40)"
 
 # The comparison on a bad input: one partition cell a site off must fail it
 .PHONY: test-compare-release
