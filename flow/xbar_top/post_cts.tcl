@@ -9,76 +9,103 @@ if { [info exists ::env(XBAR_TREE_REPAIR_TCL)] && $::env(XBAR_TREE_REPAIR_TCL) n
   estimate_parasitics -placement
 }
 
-# SRAM clock pins
+# SRAM clock gates
 # The plan taps the SRAMs about 50 ps ahead of the registers, which covers their 50 ps
-# of hold and gives the read path that much more. Each column's tap feeds a root of
-# its own for the eight SRAMs nearest to it, ahead of the register roots, and each
-# SRAM's two clock pins (25 fF each) get a driver of their own fed from that root.
+# of hold and gives the read path that much more. Each column's tap feeds two roots of
+# its own, one for the four SRAMs of the band's north row and one for the south row's,
+# ahead of the register roots, and each SRAM's two clock gates hang on its row's root,
+# one for each clock pin (25 fF). With one root for both rows the north row's gates saw
+# 95 ps of clock transition against 65 ps in the south, and their SRAMs came 15 ps
+# later (run xbar_top_sram_gates_2).
 # Taps chosen from the register tree came on average only 20 ps ahead (run
 # xbar_top_final_gates), since near some SRAMs the tree has only late buffers.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set driver_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set root_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set root_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set sram_roots {}
 foreach inst [$block getInsts] {
   if { [regexp {^core_clk_column[0-9]+$} [$inst getName]] } {
     lassign [$inst getLocation] x y
-    set index [llength $sram_roots]
-    set root [odb::dbInst_create $block $root_master core_clk_srams$index]
-    set net [odb::dbNet_create $block core_clk_srams${index}_out]
-    $net setSigType CLOCK
-    [$root findITerm A] connect [[$inst findITerm Y] getNet]
-    [$root findITerm Y] connect $net
-    $root setLocation [expr { $x + [ord::microns_to_dbu 6.0] }] [expr { $y - [ord::microns_to_dbu 1.08] }]
-    $root setPlacementStatus PLACED
-    $root setDoNotTouch 1
-    lappend sram_roots [list $x $net]
+    foreach side {south north} offset {-1.08 1.62} {
+      set index [llength $sram_roots]
+      set root [odb::dbInst_create $block $root_master core_clk_srams$index]
+      set net [odb::dbNet_create $block core_clk_srams${index}_out]
+      $net setSigType CLOCK
+      [$root findITerm A] connect [[$inst findITerm Y] getNet]
+      [$root findITerm Y] connect $net
+      $root setLocation [expr { $x + [ord::microns_to_dbu 6.0] }] [expr { $y + [ord::microns_to_dbu $offset] }]
+      $root setPlacementStatus PLACED
+      $root setDoNotTouch 1
+      lappend sram_roots [list $x $y $side $net]
+    }
   }
 }
-if { [llength $sram_roots] != 4 } {
-  utl::error FLW 3 "expected four column taps for the SRAM roots, found [llength $sram_roots]"
+if { [llength $sram_roots] != 8 } {
+  utl::error FLW 3 "expected four column taps for the SRAM roots, found [expr { [llength $sram_roots] / 2 }]"
 }
 
+# Each gate stands where release 1.1 had the SRAM's clock driver, so it is sized to
+# match that driver's delay: an SLVT ICGx5 into one pin gives about 44 ps at the slow
+# corner, against 46 ps for the LVT BUFx12f into two. The DC gates are as fast but take
+# 5.8 fF at CLK, and sixteen of them on a root's net slowed its far gates' clock to
+# 200 ps of transition and the SRAMs to the registers' mean (run xbar_top_sram_gates_1).
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 array unset sram_pins
-foreach iterm $::sram_clock_pins {
-  lappend sram_pins([[$iterm getInst] getName]) $iterm
+array unset sram_gates
+set ::sram_gate_names {}
+foreach iterm $::sram_gate_pins {
+  set gate [$iterm getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  foreach sink [$gated getITerms] {
+    if { [[[$sink getInst] getMaster] getName] eq "fakeregfile_128x64" } {
+      set name [[$sink getInst] getName]
+      lappend sram_pins($name) $sink
+      lappend sram_gates($name) $gate
+    }
+  }
 }
 foreach name [lsort [array names sram_pins]] {
+  if { [llength $sram_pins($name)] != 2 || [llength $sram_gates($name)] != 2 } {
+    utl::error FLW 10 "SRAM $name: expected two clock pins on two gates"
+  }
   set px 0
   set py 0
   foreach iterm $sram_pins($name) {
     lassign [$iterm getAvgXY] found x y
-    set px [expr { $px + $x / [llength $sram_pins($name)] }]
-    set py [expr { $py + $y / [llength $sram_pins($name)] }]
+    set px [expr { $px + $x / 2 }]
+    set py [expr { $py + $y / 2 }]
   }
   set nearest ""
   foreach root $sram_roots {
-    if { $nearest eq "" || abs([lindex $root 0] - $px) < abs([lindex $nearest 0] - $px) } {
+    lassign $root root_x root_y side
+    if { ($side eq "north") != ($py > $root_y) } {
+      continue
+    }
+    if { $nearest eq "" || abs($root_x - $px) < abs([lindex $nearest 0] - $px) } {
       set nearest $root
     }
-  }
-  set driver [odb::dbInst_create $block $driver_master core_clk_$name]
-  set net [odb::dbNet_create $block core_clk_${name}_out]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect [lindex $nearest 1]
-  [$driver findITerm Y] connect $net
-  foreach iterm $sram_pins($name) {
-    $iterm connect $net
   }
   # Beside the SRAM row's edge nearest the pins, out of the pair's channel: there the
   # rails are cut to the channel's width, and one driver's current alone dropped VSS by
   # 8.7 mV in its row (top sign-off run 3).
   set box [[$block findInst $name] getBBox]
   set clearance [ord::microns_to_dbu 2.7]
-  if { [$box yMax] - $py < $py - [$box yMin] } {
-    set driver_y [expr { [$box yMax] + $clearance }]
-  } else {
-    set driver_y [expr { [$box yMin] - $clearance - [[$driver getMaster] getHeight] }]
+  set gate_x [expr { int($px) }]
+  foreach gate $sram_gates($name) {
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect [lindex $nearest 3]
+    if { [$box yMax] - $py < $py - [$box yMin] } {
+      set gate_y [expr { [$box yMax] + $clearance }]
+    } else {
+      set gate_y [expr { [$box yMin] - $clearance - [$gate_master getHeight] }]
+    }
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
+    lappend ::sram_gate_names [$gate getName]
+    set gate_x [expr { $gate_x + [$gate_master getWidth] }]
   }
-  $driver setLocation [expr { int($px) }] $driver_y
-  $driver setPlacementStatus PLACED
-  $driver setDoNotTouch 1
 }
 # Scan chains
 # The top's chains take scan bits 16 to 19, after the partitions' bits 0 to 15.
@@ -89,6 +116,75 @@ source $::env(XBAR_SCAN_TCL)
 set home [scan::clock_root [[[$block findInst u_port0] findITerm core_clk] getNet]]
 scan::stitch 4 [$home getName] DFFLQNx1_ASAP7_75t_L 16 1
 
+# Chain heads by the scan pins
+# A chain's flops come in serpentine order, so its first flop may stand at the far end
+# of the band from its scan_in pin on the west edge: chain 19 began 490 um away, and its
+# scan_in budget in func missed by 25 ps (top sign-off try so_timing1). Each chain's first
+# run of home flops therefore starts at its flop nearest the pin and wraps round. A folded
+# chain ends beside its start, so the old ends join in a short link, and the new end
+# stands beside the new start, near the pins.
+proc scan_link {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])
+         || ($pin eq "A" && [string match scan_out_buffer_* [$inst getName]]) } {
+      return $iterm
+    }
+  }
+  return ""
+}
+for { set bit 16 } { $bit < 20 } { incr bit } {
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  set box [$port getBBox]
+  set port_x [$box xCenter]
+  set port_y [$box yCenter]
+  set head_net [$port getNet]
+  set link [scan_link $head_net]
+  set run {}
+  while { $link ne "" && [[$link getMTerm] getName] eq "SI" } {
+    set inst [$link getInst]
+    if { [llength $run] > 0 &&
+         [scan::clock_root [[$inst findITerm CLK] getNet]] ne [scan::clock_root [[[lindex $run 0] findITerm CLK] getNet]] } {
+      break
+    }
+    lappend run $inst
+    set link [scan_link [[$inst findITerm QN] getNet]]
+  }
+  if { $link eq "" } {
+    utl::error FLW 11 "chain $bit: no scan link after [[lindex $run end] getName]"
+  }
+  set nearest 0
+  set best ""
+  for { set index 0 } { $index < [llength $run] } { incr index } {
+    lassign [[lindex $run $index] getLocation] x y
+    set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      set nearest $index
+    }
+  }
+  if { $nearest == 0 } {
+    continue
+  }
+  set first [lindex $run 0]
+  set last [lindex $run end]
+  set start [lindex $run $nearest]
+  set before [lindex $run [expr { $nearest - 1 }]]
+  set before_net [[$before findITerm QN] getNet]
+  set last_net [[$last findITerm QN] getNet]
+  foreach {iterm net} [list [$start findITerm SI] $head_net [$first findITerm SI] $last_net $link $before_net] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set after [$link getInst]
+  if { [string match scan_out_buffer_* [$after getName]] } {
+    $after setLocation {*}[$before getLocation]
+  }
+  puts "Scan: chain $bit starts at [$start getName], [format %.0f [ord::dbu_to_microns $best]] um from its pin;\
+    [llength $run] flops wrap round"
+}
+
 detailed_placement
 
 # Clock buffers on the rails' open ends
@@ -97,8 +193,9 @@ detailed_placement
 # 8.6 um width. A clock buffer switches every cycle, and two leaf buffers 5 um past the
 # channel's strap dropped VSS by 16 mV, 2.28% (top sign-off run 6). Each clock buffer
 # on such an open end, more than 1 um from the strap, moves onto the strap, and the
-# legalizer then finds it a site. Clock gates stay where the tree put them. This runs
-# on legal rows, since the SRAM drivers above take theirs only from the legalizer.
+# legalizer then finds it a site. The register tree's clock gates stay where the tree
+# put them, and the SRAMs' gates move as the drivers that they replace did. This runs
+# on legal rows, since the SRAM gates above take theirs only from the legalizer.
 set straps {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach sbox [$swire getWires] {
@@ -115,7 +212,8 @@ foreach row [$block getRows] {
 set reach [ord::microns_to_dbu 1.0]
 set moved 0
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED" } {
+  if { ([string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $::sram_gate_names)
+       || [$inst getPlacementStatus] ne "PLACED" } {
     continue
   }
   set clock_cell 0

@@ -48,21 +48,43 @@ foreach port {core_clk pclk test_clk} {
 
 # Sinks of the test mux's output
 set root [[[$block findInst u_port0] findITerm core_clk] getNet]
+proc sram_gate {inst} {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    return 0
+  }
+  foreach sink [$gated getITerms] {
+    if { [[[$sink getInst] getMaster] getName] eq "fakeregfile_128x64" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set partition_pins {}
-set ::sram_clock_pins {}
+set ::sram_gate_pins {}
 set register_pins {}
 foreach iterm [$root getITerms] {
   if { [$iterm isOutputSignal] } {
     set mux $iterm
     continue
   }
-  switch [[[$iterm getInst] getMaster] getName] {
-    xbar_port { lappend partition_pins $iterm }
-    fakeregfile_128x64 { lappend ::sram_clock_pins $iterm }
-    default { lappend register_pins $iterm }
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] eq "xbar_port" } {
+    lappend partition_pins $iterm
+  } elseif { [sram_gate $inst] } {
+    lappend ::sram_gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
   }
 }
-puts "core_clk: [llength $partition_pins] partition pins, [llength $::sram_clock_pins] SRAM pins,\
+if { [llength $::sram_gate_pins] != 64 } {
+  utl::error FLW 9 "expected 64 SRAM clock gates on core_clk, found [llength $::sram_gate_pins]"
+}
+puts "core_clk: [llength $partition_pins] partition pins, [llength $::sram_gate_pins] SRAM clock gates,\
   [llength $register_pins] register and clock gate pins"
 
 # Band and die centre
@@ -337,8 +359,8 @@ foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $root
 }
-# The SRAMs' clock pins stay off the tree builder's nets and get roots of their own after it
-foreach iterm $::sram_clock_pins {
+# The SRAMs' clock gates stay off the tree builder's nets and get roots of their own after it
+foreach iterm $::sram_gate_pins {
   $iterm disconnect
 }
 
