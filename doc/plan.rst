@@ -877,19 +877,36 @@ The SRAMs keep the lead that release 1.0 gave them (As built, above). Each
 column's tap feeds a root of its own for its eight SRAMs, one buffer ahead of
 the register roots. At 1.0 and 1.1 a driver beside each SRAM, fed from that
 root, drove the SRAM's two clock pins. At 1.2 the SRAM's two gates stand in
-the driver's place, beside the SRAM row's edge outside the pair's channel,
-and are sized so that the SRAM pins see the edge where the driver gave it,
-about 434 to 465 ps at the slow corner. If the tree builder took the gates'
-clock pins as ordinary sinks, each SRAM would come one gate delay after the
-registers, at about 575 ps with a gate sized for a pair, which is 135 ps of
-skew against the limit of 100 and about 60 ps less hold into the SRAMs at the
-fast corner. Only the register tree, with the counters' clock gates, is
-built by the tree builder.
+the driver's place. If the tree builder took the gates' clock pins as
+ordinary sinks, each SRAM would come one gate delay after the registers, at
+about 575 ps with a gate sized for a pair, which is 135 ps of skew against
+the limit of 100 and about 60 ps less hold into the SRAMs at the fast corner.
+
+The layout script therefore finds the 64 gates as the clock gates whose
+output reaches an SRAM clock pin, takes their clock pins off core_clk before
+the tree builder runs, and builds only the register tree, with the counters'
+clock gates, by the tree builder. Once that tree stands it hangs each gate on
+its column's SRAM root, places the two gates of an SRAM side by side beside
+the SRAM row's edge outside the pair's channel, sizes them, and marks them so
+that no repair resizes them. A gate on the open end of a rail moves onto the
+strap, as every clock buffer there does (Power grid).
+
+The SRAMs' arrival is held against the register tree of 1.2, not against a
+fixed time, because that tree is built again with the counters' registers.
+Each SRAM pin must come after the latest register less 90 ps, which keeps
+the skew limit with 10 ps in hand, and before the registers' mean, at both
+corners. Release 1.0 had its SRAMs 28 to 49 ps ahead of that mean at the
+slow corner, and 1.2 aims for the same. A gate into one SRAM pin (25 fF) is about as fast as the
+driver was into two, so the column roots and stage count stay as they were.
 
 Power
 ~~~~~
 
 The aim is at most 300 mW on the sign-off workload, a goal on power_mw in the
-top's sign-off configuration. The figures rest on the SRAM's typical-only
+top's sign-off configuration. power_mw is the whole slice at the typical
+corner: the top's cells and SRAMs with the activity of a netlist simulation of
+the workload, annotated on every net and pin (the gated SRAM clocks among
+them, so a stopped clock counts as stopped), and each partition with the
+power of its own sign-off run. The figures rest on the SRAM's typical-only
 Liberty view, whose clock energy has no enable condition, so the saving is an
 estimate on that view.
