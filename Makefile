@@ -98,7 +98,7 @@ signoff:
 	$(MAKE) -k -j 4 scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
 		compare-release-port test-compare-release test-sram-model \
-		report-gray-buses report-clocks report-flat-timing report-targets handoff || status=1; \
+		report-gray-buses report-clocks report-flat-timing report-targets report-sram-clocks handoff || status=1; \
 	$(MAKE) compare-abstract test-compare-abstract || status=1; \
 	exit $$status
 
@@ -132,6 +132,13 @@ compare-release-port:
 		"rtl/xbar_registers.sv=the top's register block, with the counters of release 1.1" \
 		"rtl/xbar_buffer_ram.sv=the top's cell buffer, with the SRAM clock gates of release 1.2" \
 		"rtl/xbar_clock_gate.sv=the SRAM clock gate of release 1.2, in the top"
+
+# The fraction of core cycles in which each SRAM clock pin rises, from the
+# top's sign-off power run (its final netlist and the workload's activity)
+.PHONY: report-sram-clocks
+report-sram-clocks:
+	$(PYTHON) scripts/sram_clock_activity.py --netlist $(BUILD)/signoff/xbar_top/layout/final.v \
+		--activity $(BUILD)/signoff/xbar_top/activity/activity.tcl --out $(BUILD)/reports/sram_clocks.txt
 
 # The slice's abstract against release 1.1's: outline, pins and obstructions of
 # the hand-off LEF must equal the digest of release 1.1's, so that chip

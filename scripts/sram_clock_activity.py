@@ -24,6 +24,9 @@ def main():
     parser.add_argument('--activity', required=True, help="sign-off's activity file (activity/activity.tcl)")
     parser.add_argument('--out', required=True, type=Path)
     arguments = parser.parse_args()
+    for path in (arguments.netlist, arguments.activity):
+        if not Path(path).is_file():
+            sys.exit(f'sram clocks: no {path}')
 
     activity = {}
     for line in Path(arguments.activity).read_text().splitlines():
