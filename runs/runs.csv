@@ -66,3 +66,7 @@ xbar_top_base_power,2026-12-21,xbar_top,signoff,,,,,,,c55e024,"signoff --only po
 xbar_port_signoff_9,2026-12-21,xbar_port,signoff,,,,,,,890b115,"make signoff from a clean clone of 890b115; the partition's sign-off had ended when the session that ran it ended, and nothing of the run is recorded"
 xbar_port_signoff_10,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,138fac8,"SIGNOFF PASS with --record in make signoff from a clean clone (release 1.1 release run); 26 passed; final DEF byte for byte run 8's; IR 0.39%; 11.37 mW; bench 38.2 s"
 xbar_top_signoff_10,2026-12-21,xbar_top,signoff,37.2,0,8.4,,0,8884.6,138fac8,"SIGNOFF PASS with --record (release 1.1 release run); 29 passed, frozen among them (6903 added, 322 removed, 175 resized, 116 moved, 9254 nets rerouted); final DEF byte for byte run 8's; IR 1.74% VDD and 1.82% VSS; 388.40 mW; bench 39.6 s; every own check passed, compare-release-port 54 of 56 equal and 2 changed as allowed, handoff 22 of 22, seven ECO proofs equivalent; exit 0 after 90.5 minutes"
+xbar_top_sram_gates_1,2026-12-21,xbar_top,final,-5.5,-5.5,13.3,,,9277.3,476b885,"release 1.2 RTL, top laid out again on eight threads; SRAM gates LVT ICGx5p33DC on one BUFx16f root per column; flow's final report: the gates' clock pins (5.8 fF each, 16 to a root) saw 130 to 205 ps of transition, SRAMs 489 to 534 ps against registers 460 to 536 ps (mean 512), no lead; the one setup miss scan_out[18]; 75013 cells"
+xbar_top_sram_gates_2,2026-12-21,xbar_top,final,-31.6,-58.9,15.7,,,8968.8,476b885,"SLVT ICGx5 gates (2.2 fF at CLK) on BUFx24 roots, moved onto the strap on open rail ends; SRAMs 457 to 487 ps against registers 445 to 519 ps (mean 500); signoff --only timing: slack fails setup/func/SS -25.0 ps, scan_in[19] to the first flop of chain 19, 490 um from its pin"
+xbar_top_sram_gates_3,2026-12-21,xbar_top,final,38.1,0,14.0,,,,476b885,"chain heads by the scan pins (each top chain's first run of home flops wraps round to start at the flop nearest its scan_in pin); signoff --only timing: slack, electrical, corners and parasitics pass; SRAMs 456 to 486 ps against registers mean 498 ps"
+xbar_top_sram_gates_4,2026-12-21,xbar_top,final,41.9,0,13.8,2345,,9074.3,260c83b,"one SRAM root for the band's north row and one for the south at each column tap; twelve threads; SRAMs 437 to 459 ps against registers 432 to 504 ps (mean 484), 25 to 47 ps of lead; make report-clocks: core_clk 510.9 ps insertion and 78.5 ps skew slow (360.2/52.2 fast); signoff --only timing passes (slack 36 of 36); handoff 22 of 22; compare-abstract 5 of 5 equal to release 1.1's; 20 chains flushed; 69301 cells; global route overflow 2345 as at 1.0 (2658)"

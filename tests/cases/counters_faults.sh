@@ -18,7 +18,8 @@ tb="tb/xbar_tb_pkg.sv tb/xbar_line_card.sv tb/xbar_apb_driver.sv tb/xbar_tb.sv"
 rm -rf "$out/obj"
 taskset -c "$cpus" verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j "$jobs" --Mdir "$out/obj" --top-module xbar_tb -o bench \
-  -I tb -I"$out/tree/rtl" tb/scan/asap7_clock_gate.v "$out/tree/rtl/macro/fakeregfile_128x64.sv" $rtl $tb > "$out/build.log" 2>&1
+  -Itb -I"$out/tree/rtl" tb/scan/asap7_clock_gate.v "$out/tree/rtl/macro/fakeregfile_128x64.sv" $rtl $tb > "$out/build.log" 2>&1 ||
+  { echo "counters_faults: the bench did not build, see $out/build.log"; exit 1; }
 
 # Every seed must fail. The lost events show in the counts at rest, whatever
 # read met them.
