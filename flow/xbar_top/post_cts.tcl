@@ -116,13 +116,29 @@ source $::env(XBAR_SCAN_TCL)
 set home [scan::clock_root [[[$block findInst u_port0] findITerm core_clk] getNet]]
 scan::stitch 4 [$home getName] DFFLQNx1_ASAP7_75t_L 16 1
 
-# Chain heads by the scan pins
+# Chain ends by the scan pins
 # A chain's flops come in serpentine order, so its first flop may stand at the far end
 # of the band from its scan_in pin on the west edge: chain 19 began 490 um away, and its
-# scan_in budget in func missed by 25 ps (top sign-off try so_timing1). Each chain's first
-# run of home flops therefore starts at its flop nearest the pin and wraps round. A folded
-# chain ends beside its start, so the old ends join in a short link, and the new end
-# stands beside the new start, near the pins.
+# scan_in budget in func missed by 25 ps (run xbar_top_sram_gates_2). The flops at a
+# chain's ends are also the slice's port registers, whose clock arrivals sign-off holds
+# within 44.4 ps of their mean, and chain 16's last flop, on an early leaf, missed that by
+# 0.8 ps (sign-off run 11). Each chain's first run of home flops therefore wraps round to
+# start at a flop near its scan_in pin, and its last run to end at a flop near its
+# scan_out pin, each chosen among flops whose clock comes within 15 ps of the registers'
+# mean. Where one run is the whole chain, one cut makes both ends: a folded chain ends
+# beside its start, so the old ends join in a short link.
+set arrivals {}
+set sum 0.0
+foreach pin [get_pins -hierarchical * -filter "is_register_clock"] {
+  set clocks [lmap clock [get_property $pin clocks] { get_property $clock name }]
+  set arrival [get_property $pin arrival_max_rise]
+  if { "core_clk" in $clocks && [string is double -strict $arrival] && abs($arrival) < 1e6 } {
+    dict set arrivals [string range [get_full_name $pin] 0 end-4] $arrival
+    set sum [expr { $sum + $arrival }]
+  }
+}
+set register_mean [expr { $sum / [dict size $arrivals] }]
+
 proc scan_link {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -134,55 +150,137 @@ proc scan_link {net} {
   }
   return ""
 }
-for { set bit 16 } { $bit < 20 } { incr bit } {
-  set port [$block findBTerm "scan_in\[$bit\]"]
+proc pin_distance {inst port} {
   set box [$port getBBox]
-  set port_x [$box xCenter]
-  set port_y [$box yCenter]
-  set head_net [$port getNet]
-  set link [scan_link $head_net]
-  set run {}
-  while { $link ne "" && [[$link getMTerm] getName] eq "SI" } {
-    set inst [$link getInst]
-    if { [llength $run] > 0 &&
-         [scan::clock_root [[$inst findITerm CLK] getNet]] ne [scan::clock_root [[[lindex $run 0] findITerm CLK] getNet]] } {
-      break
-    }
-    lappend run $inst
-    set link [scan_link [[$inst findITerm QN] getNet]]
-  }
-  if { $link eq "" } {
-    utl::error FLW 11 "chain $bit: no scan link after [[lindex $run end] getName]"
-  }
-  set nearest 0
-  set best ""
-  for { set index 0 } { $index < [llength $run] } { incr index } {
-    lassign [[lindex $run $index] getLocation] x y
-    set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
-    if { $best eq "" || $distance < $best } {
-      set best $distance
-      set nearest $index
-    }
-  }
-  if { $nearest == 0 } {
-    continue
-  }
-  set first [lindex $run 0]
-  set last [lindex $run end]
-  set start [lindex $run $nearest]
-  set before [lindex $run [expr { $nearest - 1 }]]
-  set before_net [[$before findITerm QN] getNet]
-  set last_net [[$last findITerm QN] getNet]
-  foreach {iterm net} [list [$start findITerm SI] $head_net [$first findITerm SI] $last_net $link $before_net] {
+  lassign [$inst getLocation] x y
+  return [expr { abs($x - [$box xCenter]) + abs($y - [$box yCenter]) }]
+}
+proc on_mean {inst arrivals mean} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [expr { [dict exists $arrivals $name] && abs([dict get $arrivals $name] - $mean) <= 15.0 }]
+}
+proc reconnect_links {pairs} {
+  foreach {iterm net} $pairs {
     $iterm disconnect
     $iterm connect $net
   }
-  set after [$link getInst]
-  if { [string match scan_out_buffer_* [$after getName]] } {
-    $after setLocation {*}[$before getLocation]
+}
+
+for { set bit 16 } { $bit < 20 } { incr bit } {
+  set in_port [$block findBTerm "scan_in\[$bit\]"]
+  set out_port [$block findBTerm "scan_out\[$bit\]"]
+
+  # Runs of flops on one clock root, in chain order
+  set runs {}
+  set run {}
+  set feeds {}
+  set feed [$in_port getNet]
+  set link [scan_link $feed]
+  while { $link ne "" && [[$link getMTerm] getName] ne "A" } {
+    set inst [$link getInst]
+    set flop [string equal [[$link getMTerm] getName] SI]
+    if { !$flop || ([llength $run] > 0 &&
+         [scan::clock_root [[$inst findITerm CLK] getNet]] ne [scan::clock_root [[[lindex $run 0] findITerm CLK] getNet]]) } {
+      if { [llength $run] > 0 } {
+        lappend runs $run
+        set run {}
+      }
+    }
+    if { $flop } {
+      if { [llength $run] == 0 } {
+        lappend feeds $feed
+      }
+      lappend run $inst
+      set feed [[$inst findITerm QN] getNet]
+    } else {
+      set feed [[$inst findITerm QN] getNet]
+    }
+    set link [scan_link $feed]
   }
-  puts "Scan: chain $bit starts at [$start getName], [format %.0f [ord::dbu_to_microns $best]] um from its pin;\
-    [llength $run] flops wrap round"
+  if { $link eq "" || [llength $run] == 0 } {
+    utl::error FLW 11 "chain $bit: no scan_out buffer at its end"
+  }
+  lappend runs $run
+  set buffer [$link getInst]
+  set head_run [lindex $runs 0]
+  set tail_run [lindex $runs end]
+
+  if { [llength $runs] == 1 } {
+    # One cut: flop r starts the chain and flop r - 1 ends it
+    set best ""
+    set cut 0
+    set count [llength $head_run]
+    for { set index 0 } { $index < $count } { incr index } {
+      set start [lindex $head_run $index]
+      set last [lindex $head_run [expr { ($index + $count - 1) % $count }]]
+      if { ![on_mean $start $arrivals $register_mean] || ![on_mean $last $arrivals $register_mean] } {
+        continue
+      }
+      set distance [expr { [pin_distance $start $in_port] + [pin_distance $last $out_port] }]
+      if { $best eq "" || $distance < $best } {
+        set best $distance
+        set cut $index
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 12 "chain $bit: no pair of neighbouring flops near the registers' mean clock"
+    }
+    if { $cut > 0 } {
+      set first [lindex $head_run 0]
+      set start [lindex $head_run $cut]
+      set last [lindex $head_run [expr { $cut - 1 }]]
+      reconnect_links [list [$start findITerm SI] [lindex $feeds 0] \
+        [$first findITerm SI] [[[lindex $head_run end] findITerm QN] getNet] \
+        $link [[$last findITerm QN] getNet]]
+      $buffer setLocation {*}[$last getLocation]
+    }
+  } else {
+    # The first run starts at its flop r, and the last run ends at its flop e
+    set best ""
+    set cut 0
+    for { set index 0 } { $index < [llength $head_run] } { incr index } {
+      set start [lindex $head_run $index]
+      if { [on_mean $start $arrivals $register_mean] &&
+           ($best eq "" || [pin_distance $start $in_port] < $best) } {
+        set best [pin_distance $start $in_port]
+        set cut $index
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 12 "chain $bit: no flop near the registers' mean clock in its first run"
+    }
+    if { $cut > 0 } {
+      set start [lindex $head_run $cut]
+      set after [scan_link [[[lindex $head_run end] findITerm QN] getNet]]
+      reconnect_links [list [$start findITerm SI] [lindex $feeds 0] \
+        [[lindex $head_run 0] findITerm SI] [[[lindex $head_run end] findITerm QN] getNet] \
+        $after [[[lindex $head_run [expr { $cut - 1 }]] findITerm QN] getNet]]
+    }
+    set best ""
+    set end_index [expr { [llength $tail_run] - 1 }]
+    for { set index 0 } { $index < [llength $tail_run] } { incr index } {
+      set last [lindex $tail_run $index]
+      if { [on_mean $last $arrivals $register_mean] &&
+           ($best eq "" || [pin_distance $last $out_port] < $best) } {
+        set best [pin_distance $last $out_port]
+        set end_index $index
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 12 "chain $bit: no flop near the registers' mean clock in its last run"
+    }
+    if { $end_index < [llength $tail_run] - 1 } {
+      set last [lindex $tail_run $end_index]
+      set next [lindex $tail_run [expr { $end_index + 1 }]]
+      reconnect_links [list [$next findITerm SI] [lindex $feeds end] \
+        [[lindex $tail_run 0] findITerm SI] [[[lindex $tail_run end] findITerm QN] getNet] \
+        $link [[$last findITerm QN] getNet]]
+      $buffer setLocation {*}[$last getLocation]
+    }
+  }
+  puts [format "Scan: chain %d in %d runs; ends %.0f and %.0f um from its pins" $bit [llength $runs] \
+    [ord::dbu_to_microns [pin_distance [[scan_link [$in_port getNet]] getInst] $in_port]] \
+    [ord::dbu_to_microns [pin_distance [[scan::driver [[$buffer findITerm A] getNet]] getInst] $out_port]]]
 }
 
 detailed_placement
