@@ -278,6 +278,32 @@ for { set bit 16 } { $bit < 20 } { incr bit } {
       $buffer setLocation {*}[$last getLocation]
     }
   }
+  # Four LVT buffers behind the port buffer hold the chain's output back. Its last flop
+  # now stands beside the pin, and flat timing in shift at the fast corner, whose port
+  # budgets count from the partitions' later test_clk registers too, found scan_out[17]
+  # 12.7 ps early (sign-off run 12), and still 4.9 ps early behind two (run
+  # xbar_top_sram_gates_6). Each adds about 10 ps there and 28 ps at the slow corner,
+  # where the port has over 200 ps in func.
+  set port_net [[$buffer findITerm Y] getNet]
+  set slow_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+  $buffer swapMaster $slow_buffer
+  set feed_net [odb::dbNet_create $block scan_out_delay_${bit}_in]
+  [$buffer findITerm Y] disconnect
+  [$buffer findITerm Y] connect $feed_net
+  $buffer setDoNotTouch 1
+  foreach stage {0 1 2 3} {
+    set delay [odb::dbInst_create $block $slow_buffer scan_out_delay_${bit}_$stage]
+    [$delay findITerm A] connect $feed_net
+    if { $stage < 3 } {
+      set feed_net [odb::dbNet_create $block scan_out_delay_${bit}_$stage]
+      [$delay findITerm Y] connect $feed_net
+    } else {
+      [$delay findITerm Y] connect $port_net
+    }
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+  }
   puts [format "Scan: chain %d in %d runs; ends %.0f and %.0f um from its pins" $bit [llength $runs] \
     [ord::dbu_to_microns [pin_distance [[scan_link [$in_port getNet]] getInst] $in_port]] \
     [ord::dbu_to_microns [pin_distance [[scan::driver [[$buffer findITerm A] getNet]] getInst] $out_port]]]
