@@ -11,9 +11,11 @@ are in the interface document, and the reasons for the design are in the
 plan.
 
 Unless a figure names another run, it is read from the final layouts of
-release 1.1, runs xbar_port_final_release (the partition, unchanged since
-release 1.0) and xbar_top_eco_release (the slice), which passed sign-off in
-partition and top sign-off run 10 (runs/xbar_release_1_1.rst).
+release 1.2, runs xbar_port_final_release (the partition, unchanged since
+release 1.0) and xbar_top_final_release_1_2 (the slice), which passed
+sign-off in partition and top sign-off run 12 (runs/xbar_release_1_2.rst).
+The slice's abstract (outline, pins and obstructions) is release 1.1's,
+which ``make compare-abstract`` checks.
 
 Hand-off views
 --------------
@@ -235,18 +237,20 @@ shift on the rising edge of test_clk with ``test_mode`` and ``scan_en`` high.
 Lockup flops on the falling edge join clock domains inside a chain and count
 as bits. The scan flops have an inverted output only, so a chain either
 passes its pattern as shifted in or inverts it. The chain trace of the final
-netlists of release 1.1 (the partition of run xbar_port_final_release and
-the ECO'd top of run xbar_top_eco_release) reads:
+netlists of release 1.2 (the partition of run xbar_port_final_release and
+the top of run xbar_top_final_release_1_2) reads:
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts
 ============== ========================== ======= ========= =========
 2N             through port N             2,666   4         no
 2N + 1         through port N             2,665   3         no
-16             top, lowest band quarter   2,435   2         yes
-17             top, second band quarter   1,763   0         yes
-18 and 19      top, upper band quarters   1,651   0         yes
+16             top, lowest band quarter   1,875   2         yes
+17 to 19       top, upper band quarters   1,875   0         yes
 ============== ========================== ======= ========= =========
+
+Each top chain starts and ends at a flop near its scan pins on the west
+edge, whose clock lies near the registers' mean.
 
 Every chain is flushed in simulation on the final netlists. The scan ports
 keep a third of the shift cycle (3 ns) outside the slice.
@@ -268,14 +272,18 @@ every 30 s, since a cell counter at line rate wraps after 34.5 s. ID reads
 32'h5842_0002, against 32'h5842_0001 at release 1.0, so a driver can tell
 the two apart and keep the clear-on-write handling for 1.0 only.
 
+Release 1.2 changes no register, no function and no pin. ID still reads
+32'h5842_0002, so software for 1.1 runs unchanged and cannot tell the two
+apart; they differ in power and layout only.
+
 Limits of the views
 -------------------
 
 * The SRAMs' timing rests on their typical view alone, with a 10% derate at
   every corner. No path from a slice input or to a slice output passes through
   an SRAM (the hand-off netlist timed in func at the slow corner), and the
-  SRAMs' clock pins hang on drivers of their own, so no interface arc rests
-  on that view. Setup and hold into and out of the SRAMs
+  SRAMs' clock pins hang on clock gates of their own, so no interface arc
+  rests on that view. Setup and hold into and out of the SRAMs
   inside the slice and the SRAMs' clock lead in the table "Clocks" rest on
   that view too. The drop analysis counts each SRAM at the specification's
   2 mW.

@@ -746,7 +746,9 @@ makes the tree below each root. Six gates had their registers in two places,
 up to 200 um apart, and each far group has a copy of its gate beside it.
 Each column's tap also feeds a root for its eight SRAMs, ahead of the
 register roots, and each SRAM's two clock pins get a driver of their own fed
-from it, placed by the SRAM row's edge outside the pair's channel. pclk has a
+from it, placed by the SRAM row's edge outside the pair's channel (release
+1.2 puts the SRAMs' clock gates there, behind a root for each SRAM row;
+Release 1.2, Clock tree). pclk has a
 trunk like core_clk's, two rows above it, and test_clk reaches the
 partitions' test_clk pins through a copy of the test mux and a trunk and taps
 like core_clk's, a row below, so that the lane and tx registers shift with
@@ -793,9 +795,10 @@ between the read and the write, so software could not read a rate. In the
 RTL the lower halves keep their 1.0 names (``u_registers.counter``), and the
 upper halves are registers of their own (``u_registers.counter_high``) that
 count when an event meets an all-ones lower half. The read data register
-takes all 32 bits. The change is a patch in eco/ against the frozen RTL and
-bench of release 1.0, and synthesis of 1.1 adds 896 scan flops and 169
-clock gates to the top.
+takes all 32 bits. At release 1.1 the change was a patch in eco/ against
+the frozen RTL and bench of release 1.0, and release 1.2 holds it in rtl/
+and tb/. Synthesis of 1.1 adds 896 scan flops and 169 clock gates to the
+top.
 
 The partition does not change, and the top is not laid out again. The
 routed top of release 1.0 takes the changed cones of the 1.1 netlist in an
@@ -898,6 +901,28 @@ the skew limit with 10 ps in hand, and before the registers' mean, at both
 corners. Release 1.0 had its SRAMs 28 to 49 ps ahead of that mean at the
 slow corner, and 1.2 aims for the same. A gate into one SRAM pin (25 fF) is about as fast as the
 driver was into two, so the column roots and stage count stay as they were.
+
+On the layout of run xbar_top_final_release_1_2 each column has two SRAM
+roots (SLVT BUFx24), one for the band's north row and one for the south, and
+each gate is an SLVT ICGx5 (2.2 fF at its clock pin). The SRAMs see 440 to
+464 ps at the slow corner, 24 to 48 ps ahead of the registers' mean (488 ps),
+and 6 to 29 ps ahead at the fast corner (the clock table). core_clk's
+insertion is 516 ps and its skew 80.5 ps, against 538 and 94.3 ps at release
+1.1. With one root for both rows (run xbar_top_sram_gates_2) the north row's
+gates saw 95 ps of clock transition against 65 ps in the south, and with
+gates of the DC kind, whose clock pins take 5.8 fF (run
+xbar_top_sram_gates_1), the SRAMs came at the registers' mean with no lead.
+
+The top's chains now start and end at flops near their scan pins whose
+clocks lie within 15 ps of the registers' mean, because those flops are the
+slice's port registers in func. A chain that began 490 um from its scan_in
+pin missed the pin's budget by 25 ps (run xbar_top_sram_gates_2), and one
+that ended on an early leaf put the port registers 45.2 ps from their mean,
+against 44.4 ps (sign-off run 11). With the last flop beside its pin, four
+LVT buffers behind the port buffer hold each top chain's output back, since
+flat timing in shift at the fast corner counts the output budget from the
+partitions' later test_clk registers too and found scan_out[17] 12.7 ps
+early without them (sign-off run 12).
 
 Power
 ~~~~~

@@ -257,7 +257,8 @@ sends 70,000 data cells at line rate to all eight outputs, port 0 RX_CELLS is
 read in traffic on both sides of 65,536, and at rest it must equal the cells
 sent (described in that patch's testbench README, section Counter carry).
 
-Survivor 12 of the top's mutant draw is in this gap. It inverts bit 0 of the
+Survivor 13 of the top's mutant draw at release 1.2 (12 at release 1.1) is in
+this gap. It inverts bit 0 of the
 constant in the upper half's increment in the register block, so the upper
 half adds 0 and never counts. The carry run catches it: the script builds the
 bench with Verilator on the RTL and on a copy with the mutant of
@@ -293,6 +294,36 @@ and its processor time alone is more than twice the sign-off's bench time of
   +carry_outputs=08``.
 * The carry into bit 16 is the only one checked. The upper half is read as 1
   and never as a larger value.
+
+SRAM model and gated SRAM clocks
+--------------------------------
+
+Release 1.2 gates each SRAM's clocks on its accesses (plan, SRAM clock
+gates), and the bench, locked for that release, cannot see what an SRAM's
+read data does in a cycle without a read, since both buffers load read data
+only on a registered read valid. A testbench of its own,
+``tests/cases/sram_model_tb.sv`` (``make test-sram-model``, about 1 s), checks
+two things against a reference memory:
+
+* The SRAM model with free-running clocks and random reads, writes, masks
+  and addresses over 6,128 cycles, with rclk and wclk rising together and a
+  quarter cycle apart: read data changes only on an rclk edge with ren, to
+  the word addressed, and a read of the word being written returns the old
+  word.
+* The buffer RAM with its four gates over 4,128 cycles of random enables:
+  each SRAM clock pin rises exactly in the cycles whose enable is high, and
+  only with core_clk's edge, and read data holds between reads.
+
+A copy of the model whose read data follows every rclk edge
+(``tests/cases/sram_model_read_without_ren.patch``) must fail the first part,
+and does, at its first rclk edge without ren. Hand-made copies that write
+without wen, return the new word on a collision, ignore the mask, hold a
+gate's test enable high, enable a read gate by the write enable, or gate with
+a plain AND also failed when the test was written; they are not kept as make
+targets. The test runs without delays, so it sees neither the gates' timing
+nor a late enable, the gates' test enable is never raised, and the buffer RAM
+writes only whole words. Those rest on sign-off's timing, the chain flushes
+and the bench.
 
 Run times
 ---------

@@ -70,3 +70,10 @@ xbar_top_sram_gates_1,2026-12-21,xbar_top,final,-5.5,-5.5,13.3,,,9277.3,476b885,
 xbar_top_sram_gates_2,2026-12-21,xbar_top,final,-31.6,-58.9,15.7,,,8968.8,476b885,"SLVT ICGx5 gates (2.2 fF at CLK) on BUFx24 roots, moved onto the strap on open rail ends; SRAMs 457 to 487 ps against registers 445 to 519 ps (mean 500); signoff --only timing: slack fails setup/func/SS -25.0 ps, scan_in[19] to the first flop of chain 19, 490 um from its pin"
 xbar_top_sram_gates_3,2026-12-21,xbar_top,final,38.1,0,14.0,,,,476b885,"chain heads by the scan pins (each top chain's first run of home flops wraps round to start at the flop nearest its scan_in pin); signoff --only timing: slack, electrical, corners and parasitics pass; SRAMs 456 to 486 ps against registers mean 498 ps"
 xbar_top_sram_gates_4,2026-12-21,xbar_top,final,41.9,0,13.8,2345,,9074.3,260c83b,"one SRAM root for the band's north row and one for the south at each column tap; twelve threads; SRAMs 437 to 459 ps against registers 432 to 504 ps (mean 484), 25 to 47 ps of lead; make report-clocks: core_clk 510.9 ps insertion and 78.5 ps skew slow (360.2/52.2 fast); signoff --only timing passes (slack 36 of 36); handoff 22 of 22; compare-abstract 5 of 5 equal to release 1.1's; 20 chains flushed; 69301 cells; global route overflow 2345 as at 1.0 (2658)"
+xbar_port_signoff_11,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,801b30b,"SIGNOFF PASS with --record in make signoff from a clean clone (first try of release 1.2); 26 passed; final DEF byte for byte release 1.0's partition; IR 0.39%; 11.37 mW; mutants 96.7% and 100% (survivor 16); bench 32.5 s"
+xbar_top_signoff_11,2026-12-21,xbar_top,signoff,72.1,0,7.6,,0,9164.7,801b30b,"SIGNOFF FAIL (first try of release 1.2, layout byte for byte xbar_top_sram_gates_4): 27 passed, clocks failed on port_skew/func/SS/core_clk, 45.2 ps against 44.4 (chain 16's last flop on an early leaf); power 275.01 mW against the goal of 300; IR 1.43% VDD 1.58% VSS; 71367 placed cells; every own check passed (flat func +54.7/+13.8 ps, shift +548.3/+10.2 ps; clocks 510.9/78.5 ps; targets IR slice 1.82%/1.95%; SRAM clock pins rise in 0.411 of cycles; compare-release-port 47 of 57 equal and 10 changed as allowed; handoff 22 of 22; abstract equal to 1.1's); exit 2 after 62.9 minutes"
+xbar_top_sram_gates_5,2026-12-21,xbar_top,final,3.2,0,13.2,,,,c5f7b5e,"both ends of each top chain at a flop near its scan pin with its clock within 15 ps of the registers' mean; signoff --only clocks,slack: clocks pass (port registers within 23.4 ps of their mean at the slow corner), slack passes (func SS setup +52.6 ps, func FF hold +12.6 ps, shift FF hold +10.7 ps); make report-clocks: core_clk 518.2 ps and 83.4 ps skew slow; SRAMs 22 to 48 ps ahead of the registers' mean"
+xbar_port_signoff_12,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,c5f7b5e,"SIGNOFF PASS with --record in make signoff from a clean clone (second try of release 1.2); 26 passed; partition unchanged"
+xbar_top_signoff_12,2026-12-21,xbar_top,signoff,19.9,0,10.7,,0,9125.1,c5f7b5e,"SIGNOFF PASS with --record (second try of release 1.2; layout byte for byte xbar_top_sram_gates_5); 28 passed; power 274.62 mW; IR 1.59% on the worse rail; 72854 placed cells; the project's flat timing in shift at the fast corner failed hold by 12.7 ps at scan_out[17] and 10.4 ps at scan_out[18] (chain ends beside their pins, budget counted from the partitions' test_clk registers); every other own check passed; exit 2 after 62.5 minutes"
+xbar_top_sram_gates_6,2026-12-22,xbar_top,final,23.8,0,13.0,,,,c5f7b5e,"two LVT buffers behind each top chain's port buffer; make report-flat-timing: shift fast hold -4.9 ps at scan_out[17], the rest passing"
+xbar_top_sram_gates_7,2026-12-22,xbar_top,final,39.8,0,13.0,,,,f2090bf,"four LVT buffers behind each top chain's port buffer; make report-flat-timing passes: func +39.8/+14.6 ps, shift +548.3/+1.1 ps (the last at apb_pready, the scan_out paths +14.6 ps); make doc-tables: core_clk 515.9 ps and 80.5 ps skew slow, SRAMs 24 to 48 ps ahead of the registers' mean; a query of the SRAM gates' enables: worst setup +204.9 ps slow, worst hold +83.8 ps fast"

@@ -8,6 +8,10 @@ copy of the frozen sources. The top is not laid out again: an ECO stage takes
 the routed top of release 1.0 and carries the change into it, and the
 partition is the one of release 1.0, file for file.
 
+Release 1.2 applied eco/ to rtl/ and tb/ and lays the top out again, so the
+make targets, scripts and stage named below stand at commit 138fac8, which
+rebuilds release 1.1.
+
 The stage
 ---------
 
@@ -228,4 +232,6 @@ What failed or went unchecked
   not have. No bench run of the sign-off list reaches the carry into
   an upper half (runs/xbar_release_1_1.rst, doc/test_plan.rst).
 * A run of the power check alone reads about 91 mW less than a full
-  sign-off run on the same top, for a cause not found.
+  sign-off run on the same top. The cause was found at release 1.2
+  (runs/xbar_release_1_2.rst, Power): such a run found only a partial
+  report of the partition, so it counted no partition power.
