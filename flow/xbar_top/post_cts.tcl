@@ -300,7 +300,11 @@ for { set bit 16 } { $bit < 20 } { incr bit } {
     } else {
       [$delay findITerm Y] connect $port_net
     }
-    $delay setLocation {*}[$buffer getLocation]
+    # A step apart, so that each link is a wire of its own: abutting, they were joined
+    # by wires too short for extraction, and sign-off found those nets without
+    # parasitics (sign-off run 13).
+    lassign [$buffer getLocation] buffer_x buffer_y
+    $delay setLocation [expr { $buffer_x - ($stage + 1) * [ord::microns_to_dbu 2.0] }] $buffer_y
     $delay setPlacementStatus PLACED
     $delay setDoNotTouch 1
   }
