@@ -295,14 +295,11 @@ for { set bit 16 } { $bit < 20 } { incr bit } {
     set delay [odb::dbInst_create $block $slow_buffer scan_out_delay_${bit}_$stage]
     [$delay findITerm A] connect $feed_net
     if { $stage < 3 } {
-      set feed_net [odb::dbNet_create $block scan_out_delay_${bit}_$stage]
+      set feed_net [odb::dbNet_create $block scan_out_delay_${bit}_${stage}_out]
       [$delay findITerm Y] connect $feed_net
     } else {
       [$delay findITerm Y] connect $port_net
     }
-    # A step apart, so that each link is a wire of its own: abutting, they were joined
-    # by wires too short for extraction, and sign-off found those nets without
-    # parasitics (sign-off run 13).
     lassign [$buffer getLocation] buffer_x buffer_y
     $delay setLocation [expr { $buffer_x - ($stage + 1) * [ord::microns_to_dbu 2.0] }] $buffer_y
     $delay setPlacementStatus PLACED
