@@ -239,3 +239,154 @@ plan. They are worked the same way.
      - LC_CREDIT resets to 32.
      - apb (reset value), workload
      - fixed; apb run checks the reset value, workload passes
+
+Release 1.2 plan
+----------------
+
+The change of release 1.2 (plan, Release 1.2: each SRAM's clocks gated on
+its accesses, and the top laid out again) was reviewed against the
+requirements by a reviewer with no part in it, who read only the
+requirements and the changed plan. Four findings, P1 to P4, were known
+before that review from a first reading of the change against the RTL of
+release 1.1 and the SRAM's Liberty view, and G1 to G5 came from the review.
+Figures in the failing cases are estimates from the Liberty tables and the
+release 1.1 clock table, not from a run. Each row names the run or check
+that shows its fix, with its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 25 14 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - One gate for both clocks of an SRAM, enabled on a write or a read.
+       Writes and reads each come in 0.4425 of cycles at line rate and
+       nearly independently, so the clocks still toggle in 0.689 of cycles.
+       The SRAM clock pins then take 133.5 mW instead of 193.7 mW, and the
+       slice about 328 mW against the aim of 300 mW.
+     - high
+     - wclk gated by the write enable and rclk by the read enable, each by a
+       gate of its own, one gate a clock pin (about 280 mW).
+     - top sign-off power against the goal on power_mw; the power record's
+       fraction of cycles with an edge at each SRAM clock pin
+     - fixed; each SRAM clock pin rises in 0.411 of the workload's core
+       cycles (every cycle at 1.1), and the slice draws 274.6 mW against
+       the goal of 300 (top sign-off run 12)
+   * - P2
+     - Release 1.0 taps the SRAMs ahead of the registers on purpose (their
+       own root per column), for hold into the SRAMs and time on the read
+       path. If the tree builder balanced the new gates' clock pins as
+       ordinary sinks, each SRAM would come one gate delay after the
+       registers: about 575 ps with a gate sized for a pair, 135 ps of skew
+       against 100 ps, and hold into the SRAMs about 60 ps worse at the fast
+       corner against a top hold margin of +8.4 ps.
+     - high
+     - Each gate stands on its SRAMs' own root in place of the driver there,
+       sized so that the SRAMs arrive where release 1.0 had them; only the
+       register tree, with the counters' gates, is built by the tree builder.
+     - clock report at both corners with the SRAMs' lead; top sign-off hold
+       at the fast corner
+     - fixed; the SRAMs lead the registers' mean by 23 to 50 ps at the slow
+       corner and 5 to 32 ps at the fast one, core_clk's skew is 84.2 ps
+       (clock table, run xbar_top_sram_gates_9); top hold at the fast
+       corner +12.6 ps (top sign-off run 12)
+   * - P3
+     - A gate driving a pair carries about 50 to 58 fF. The smallest gate
+       exceeds its capacitance limit and the next gives about 330 ps of
+       transition against the SRAM clock pin's 227 ps limit.
+     - medium
+     - One gate for each SRAM clock pin (25 fF), an SLVT ICGx5: about 57 ps
+       of transition by its Liberty table.
+     - sign-off slew and capacitance checks (electrical)
+     - fixed; electrical passes (top sign-off run 12), and the SRAM clock pins
+       see 47 to 51 ps of transition at the slow corner (a query of run
+       xbar_top_sram_gates_7's layout with the flow's parasitics,
+       outside the project's checks)
+   * - P4
+     - The plan asks for a test that the SRAM model's read data holds without
+       ren, but the bench is locked for the job, already has sign-off's twelve
+       runs, and cannot see the behaviour, since the crossbar and egress load
+       read data only on a registered read valid.
+     - medium
+     - A test of its own outside the bench, as a make target, seen to fail
+       once on a model whose read data changes without ren.
+     - ``make test-sram-model`` and its bad-model run
+     - fixed; the model passes (3,044 reads, 3,038 holds, 241 reads of the
+       word being written), the bad copy fails at its first rclk edge
+       without ren, and every SRAM clock pin of the buffer RAM rises exactly
+       in its enable's cycles
+   * - G1
+     - The plan held the SRAMs to a fixed 434 to 465 ps, taken from release
+       1.0's register tree. The 1.2 tree carries the counters' registers
+       too, and on the ECO'd 1.1 top core_clk reached 538 ps, so an SRAM at
+       434 ps would give 104 ps of skew, while one at 465 ps would lead the
+       1.0 mean by only 14 ps. The fast corner was not stated.
+     - high
+     - The plan holds each SRAM pin between the latest register less 90 ps
+       and the registers' mean, at both corners, and aims for release 1.0's
+       lead.
+     - clock report at both corners (insertion, skew, SRAMs' lead)
+     - fixed; every SRAM comes after the latest register less 90 ps and
+       before the mean at both corners (clock table, run
+       xbar_top_sram_gates_9)
+   * - G2
+     - The gate's clock pin sees the edge a gate delay before the SRAM pin,
+       so the enable has that much less setup time than the SRAM's own wen
+       or ren. The input buffer's write enable comes from the partition,
+       whose clocks are the latest in the design, and the read enable from
+       the arbiter's accept logic; the plan gave no budget.
+     - medium
+     - The enables stay ordinary paths, timed at the gates' clock pins at the
+       slow corner with the 25 ps of uncertainty; a short class would be
+       met by placing its gates by its logic or registering its enable.
+     - top sign-off setup at the slow corner; flat timing across the
+       partition boundary
+     - fixed; the worst enable reaches its gate with 205 ps of setup slack at
+       the slow corner and 84 ps of hold slack at the fast one (the same
+       query), top sign-off setup passes (run 12), and flat timing passes in both
+       modes (run xbar_top_sram_gates_7)
+   * - G3
+     - The plan moved every clock buffer on a rail's open end onto the strap
+       but left clock gates where the tree put them. The SRAM gates are clock
+       gates that the tree does not place, and eight a port now stand where
+       four drivers did, in the band's densest load, where two leaf buffers
+       5 um past a strap once broke the drop limit.
+     - medium
+     - The layout script places the SRAM gates beside the SRAM row's edge
+       outside the pair's channel and moves those on an open rail end onto
+       the strap, as the drivers were.
+     - top sign-off static drop on VDD and VSS; the targets report's drop for
+       the slice
+     - fixed; the drop is 1.43% on VDD and 1.59% on VSS in the top and 1.82% and 1.95% for the slice
+       (top sign-off run 12 and report-targets)
+   * - G4
+     - If the power analysis gave the gated clock nets the clock's own
+       activity, or lost their annotation on renamed nets, the SRAM pins
+       would be charged in every cycle and the report would stay near
+       388 mW. The plan did not say what power_mw covers.
+     - medium
+     - The plan states that power_mw is the whole slice at the typical
+       corner, from the workload's netlist simulation annotated on every
+       net, gated clocks included, with each partition's own run.
+     - top sign-off power (annotation of at least 95% of pins) and the power
+       record's edge fraction at each SRAM clock pin
+     - fixed; sign-off annotated 100% of pins, and the SRAM clock pins show
+       the workload's 0.411 of cycles, not the clock's (top sign-off run 12,
+       make report-sram-clocks)
+   * - G5
+     - The plan did not say how the gates are kept off the register tree,
+       who sizes them, or whether repair may resize them.
+     - low
+     - The plan states the steps: the layout script finds the 64 gates by
+       their outputs, keeps their clock pins off core_clk while the tree is
+       built, hangs them on the column SRAM roots, sizes them and marks them
+       against resizing.
+     - the layout script stops unless it finds exactly 64 gates and two for
+       each SRAM; the clock report's SRAM sinks
+     - fixed; the layout script found 64 gates, two on each SRAM, in every
+       run since xbar_top_sram_gates_1

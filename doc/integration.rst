@@ -10,10 +10,12 @@ its own M8 and M9 mesh. The cell format, the credit rules and the registers
 are in the interface document, and the reasons for the design are in the
 plan.
 
-Unless a figure names another run, it is read from the final layouts of
-release 1.2, runs xbar_port_final_release (the partition, unchanged since
-release 1.0) and xbar_top_final_release_1_2 (the slice), which passed
-sign-off in partition and top sign-off run 12 (runs/xbar_release_1_2.rst).
+Release 1.2 is not yet released (runs/xbar_release_1_2.rst). Unless a figure
+names another run, it is read from the final layouts of its sign-off run 12,
+xbar_port_final_release (the partition, unchanged since release 1.0) and
+xbar_top_sram_gates_5 (the slice), which passed sign-off at both levels.
+The layout since then differs by sixteen delay buffers on the top chains'
+outputs.
 The slice's abstract (outline, pins and obstructions) is release 1.1's,
 which ``make compare-abstract`` checks.
 
@@ -202,7 +204,7 @@ A budget counted from the registers' mean clock arrival is written in the
 hand-off constraints with a ``-reference_pin``, a register clock pin near the
 mean at both corners, so the budget moves with the slice's own insertion
 delay. Sign-off also holds the registers on these port paths within 44.4 ps of
-the mean arrival, and top sign-off run 10 found them within 14.4 ps. The timing derates
+the mean arrival, and top sign-off run 12 found them within 23.4 ps. The timing derates
 are 5% on cells and nets, early and late, and 10% on the SRAMs, which have a
 typical view only.
 
@@ -221,7 +223,7 @@ are the partition's supply pins.
 The specification limits the static drop to 3% per rail, and we share it as
 1% inside the partition and 2% in the top, both counted from the bump points.
 At the plan's 0.7 V that is 7 mV and 14 mV. The partition read 0.39%, and
-the top 1.74% on VDD and 1.82% on VSS (sign-off run 10), with 388.4 mW
+the top 1.43% on VDD and 1.59% on VSS (sign-off run 12), with 274.6 mW
 on the workload and 2 mW counted for each SRAM. The split uses the whole 3%,
 so the slice leaves nothing for the parent: the bumps must hold the nominal
 supply, and any drop in the package or in a chip grid ahead of the bumps must
@@ -238,7 +240,7 @@ Lockup flops on the falling edge join clock domains inside a chain and count
 as bits. The scan flops have an inverted output only, so a chain either
 passes its pattern as shifted in or inverts it. The chain trace of the final
 netlists of release 1.2 (the partition of run xbar_port_final_release and
-the top of run xbar_top_final_release_1_2) reads:
+the top of run xbar_top_sram_gates_9) reads:
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts
@@ -298,7 +300,7 @@ Limits of the views
   nothing over the slice. The partition's abstract obstructs M1 to M6, and
   its supply pins are its M6 straps.
 * Sign-off checked DRC on 287 of the slice's 1,431 windows and 36 of the
-  partition's 72 (sign-off run 10), and its LVS traced metal and
+  partition's 72 (sign-off run 12), and its LVS traced metal and
   vias without extracting devices. The GDS is therefore checked as far as
   that and no further.
 * Timed from the hand-off netlist, parasitics and shift constraints, the
@@ -325,8 +327,8 @@ Known limitations and open items
   (``u_ingress.returned_valid`` stuck at 1). The equivalence checker gave no
   answer on either. The open tools proved both equal to the RTL at harnesses,
   97 only where the input buffer reads ``ing_dest`` (runs/function_closure.rst).
-* The bench's twelve runs took 39.6 s in the release run of 1.1 (sign-off
-  run 10), under the 40 s that the test plan aims at, but 41.1 s in sign-off
-  run 8 and 45 s in CI on loaded machines (doc/test_plan.rst, Run times).
+* The bench's twelve runs took 31.8 s in sign-off run 12 and 39.6 s in the
+  release run of 1.1, under the 40 s that the test plan aims at, but 41.1 s
+  and 45 s at 1.1 on loaded machines (doc/test_plan.rst, Run times).
 * A single flow from one input to one output gets about a sixth of the line
   rate, since its VOQ holds four credits (the plan, VOQ loop budget).

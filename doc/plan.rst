@@ -902,12 +902,12 @@ corners. Release 1.0 had its SRAMs 28 to 49 ps ahead of that mean at the
 slow corner, and 1.2 aims for the same. A gate into one SRAM pin (25 fF) is about as fast as the
 driver was into two, so the column roots and stage count stay as they were.
 
-On the layout of run xbar_top_final_release_1_2 each column has two SRAM
+On the layout of run xbar_top_sram_gates_9 each column has two SRAM
 roots (SLVT BUFx24), one for the band's north row and one for the south, and
-each gate is an SLVT ICGx5 (2.2 fF at its clock pin). The SRAMs see 440 to
-464 ps at the slow corner, 24 to 48 ps ahead of the registers' mean (488 ps),
-and 6 to 29 ps ahead at the fast corner (the clock table). core_clk's
-insertion is 516 ps and its skew 80.5 ps, against 538 and 94.3 ps at release
+each gate is an SLVT ICGx5 (2.2 fF at its clock pin). The SRAMs see 447 to
+474 ps at the slow corner, 23 to 50 ps ahead of the registers' mean (498 ps),
+and 5 to 32 ps ahead at the fast corner (the clock table). core_clk's
+insertion is 527 ps and its skew 84.2 ps, against 538 and 94.3 ps at release
 1.1. With one root for both rows (run xbar_top_sram_gates_2) the north row's
 gates saw 95 ps of clock transition against 65 ps in the south, and with
 gates of the DC kind, whose clock pins take 5.8 fF (run

@@ -77,3 +77,7 @@ xbar_port_signoff_12,2026-12-21,xbar_port,signoff,58.8,0,18.6,,0,3659.7,c5f7b5e,
 xbar_top_signoff_12,2026-12-21,xbar_top,signoff,19.9,0,10.7,,0,9125.1,c5f7b5e,"SIGNOFF PASS with --record (second try of release 1.2; layout byte for byte xbar_top_sram_gates_5); 28 passed; power 274.62 mW; IR 1.59% on the worse rail; 72854 placed cells; the project's flat timing in shift at the fast corner failed hold by 12.7 ps at scan_out[17] and 10.4 ps at scan_out[18] (chain ends beside their pins, budget counted from the partitions' test_clk registers); every other own check passed; exit 2 after 62.5 minutes"
 xbar_top_sram_gates_6,2026-12-22,xbar_top,final,23.8,0,13.0,,,,c5f7b5e,"two LVT buffers behind each top chain's port buffer; make report-flat-timing: shift fast hold -4.9 ps at scan_out[17], the rest passing"
 xbar_top_sram_gates_7,2026-12-22,xbar_top,final,39.8,0,13.0,,,,f2090bf,"four LVT buffers behind each top chain's port buffer; make report-flat-timing passes: func +39.8/+14.6 ps, shift +548.3/+1.1 ps (the last at apb_pready, the scan_out paths +14.6 ps); make doc-tables: core_clk 515.9 ps and 80.5 ps skew slow, SRAMs 24 to 48 ps ahead of the registers' mean; a query of the SRAM gates' enables: worst setup +204.9 ps slow, worst hold +83.8 ps fast"
+xbar_top_signoff_13,2026-12-22,xbar_top,signoff,,,,,,,f2090bf,"make signoff from a clean clone (third try of release 1.2); partition PASS; the top's parasitics check failed on 12 of 76640 nets (the nets between the new delay buffers, each named as the instance that drives it); stopped there"
+xbar_top_sram_gates_8,2026-12-22,xbar_top,final,,,,,,,4912ef6,"the delay buffers 2 um apart (layout of sign-off run 14, twelve threads); signoff --only parasitics beside that run failed on the same 12 nets; run 14 stopped"
+xbar_top_signoff_14,2026-12-22,xbar_top,signoff,,,,,,,4912ef6,"make signoff from a clean clone (fourth try of release 1.2); stopped during the partition's sign-off when its layout's parasitics check failed as run 13's"
+xbar_top_sram_gates_9,2026-12-22,xbar_top,final,46.9,0,13.0,,,,8222360,"the nets between the top chains' output delay buffers named on their own (twelve threads); signoff --only parasitics,slack,electrical passes (3, 36, 13 items); make report-flat-timing passes: func +49.9/+14.3 ps, shift +548.3/+3.2 ps (scan_in[5] into port 2's chain); 20 chains flushed; make doc-tables: core_clk 526.5 ps and 84.2 ps skew slow, SRAMs 23 to 50 ps ahead of the registers' mean"
