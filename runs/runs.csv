@@ -80,4 +80,4 @@ xbar_top_sram_gates_7,2026-12-22,xbar_top,final,39.8,0,13.0,,,,f2090bf,"four LVT
 xbar_top_signoff_13,2026-12-22,xbar_top,signoff,,,,,,,f2090bf,"make signoff from a clean clone (third try of release 1.2); partition PASS; the top's parasitics check failed on 12 of 76640 nets (the nets between the new delay buffers, each named as the instance that drives it); stopped there"
 xbar_top_sram_gates_8,2026-12-22,xbar_top,final,,,,,,,4912ef6,"the delay buffers 2 um apart (layout of sign-off run 14, twelve threads); signoff --only parasitics beside that run failed on the same 12 nets; run 14 stopped"
 xbar_top_signoff_14,2026-12-22,xbar_top,signoff,,,,,,,4912ef6,"make signoff from a clean clone (fourth try of release 1.2); stopped during the partition's sign-off when its layout's parasitics check failed as run 13's"
-xbar_top_sram_gates_9,2026-12-22,xbar_top,final,46.9,0,13.0,,,,8222360,"the nets between the top chains' output delay buffers named on their own (twelve threads); signoff --only parasitics,slack,electrical passes (3, 36, 13 items); make report-flat-timing passes: func +49.9/+14.3 ps, shift +548.3/+3.2 ps (scan_in[5] into port 2's chain); 20 chains flushed; make doc-tables: core_clk 526.5 ps and 84.2 ps skew slow, SRAMs 23 to 50 ps ahead of the registers' mean"
+xbar_top_sram_gates_9,2026-12-22,xbar_top,final,46.9,0,13.0,,,,8222360,"the nets between the top chains' output delay buffers named on their own (twelve threads); signoff --only parasitics,clocks,slack,electrical passes (3, 13, 36, 13 items; setup +71.0 ps, hold +5.1 ps at scan_in[5] in shift fast, port registers within 23.9 ps of their mean); make report-flat-timing passes: func +49.9/+14.3 ps, shift +548.3/+3.2 ps (scan_in[5] into port 2's chain); 20 chains flushed; make doc-tables: core_clk 526.5 ps and 84.2 ps skew slow, SRAMs 23 to 50 ps ahead of the registers' mean"

@@ -186,9 +186,12 @@ layout, run xbar_top_sram_gates_9 (the flow at twelve threads, as make
 signoff runs it), was checked by parts:
 
 * ``signoff run signoff/xbar_top.toml --only parasitics,clocks,slack,electrical``:
-  parasitics 3 of 3, slack 36 of 36 and electrical 13 of 13 passed; the
-  clocks check, whose timer audit takes about 17 minutes, had not ended when
-  this record was written.
+  parasitics 3 of 3, slack 36 of 36, electrical 13 of 13 and clocks 13 of
+  13 passed. Setup holds by +71.0 ps and hold by +5.1 ps (shift, fast
+  corner, scan_in[5] into port 2's chain, +10.7 ps in run 12), and the port
+  registers lie within 23.9 ps of their mean at the slow corner::
+
+      port_skew/func/SS/core_clk 0.023882 ns (at most 0.0444), u_output_buffer4.egr_data[38]$_DFFE_PP_/CLK at 0.4414, mean 0.4653; 0 of 8 port registers over
 * ``make report-flat-timing``: func +49.9 ps setup and +14.3 ps hold, shift
   +548.3 ps setup and +3.2 ps hold.
 * ``make scan-chains-xbar_top scan-flush-xbar_top``: chains 16 to 19 of
@@ -210,6 +213,8 @@ Not checked, and misses
   ``apb_pready`` on run xbar_top_sram_gates_7), since its port budgets count
   from the partitions' test_clk registers too.
 * The power figures are estimates on the SRAM's typical-only view.
+* Sign-off's hold margin in shift at the fast corner fell to +5.1 ps on the
+  last fix's layout (scan_in[5] into port 2's chain), from +10.7 ps in run 12.
 * The checks of the SRAM gates' enables (setup and hold slack at their pins,
   and the SRAM clock pins' transition) are a query of the layout with the
   flow's parasitics, outside the project's checks; sign-off's slack and
