@@ -95,9 +95,24 @@ module xbar_apb (
   end
 
 // Checked from 100 ns on, since gate-level runs start from a random state and
-// every bench run holds its resets over that time.
+// every bench run holds its resets over that time. A requester drops an access
+// phase that waits for pready only when presetn resets it, and this side runs
+// on for the two cycles that presetn takes through its synchronizer: pready may
+// answer the dropped access in the cycle it is dropped and the two after.
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100) pready |-> psel && penable)
+  logic       waiting_q;
+  logic [1:0] dropped_q;
+  logic       dropped;
+
+  assign dropped = waiting_q && !psel;
+
+  always_ff @(posedge clk) begin
+    waiting_q <= psel && penable && !pready;
+    dropped_q <= {dropped_q[0], dropped};
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 100)
+    pready |-> (psel && penable) || dropped || dropped_q != 2'b00)
     else $error("pready outside an access phase");
 `endif
 

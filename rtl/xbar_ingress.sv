@@ -120,20 +120,30 @@ module xbar_ingress
     gap_q <= header_sent - received[header_sdest];
   end
 
-  // VOQ full flags, with the stored cell still in flight counted
+  // VOQ full flags, with the stored cell still in flight counted while it
+  // can still commit. Its reservation stops counting in the cycle of its
+  // verdict unless it commits, and in the cycle it is abandoned. A word 0 one
+  // cycle after the last word (the deskew can pop two words in a row) meets
+  // the verdict itself, so the flag that the reservation fills is kept apart
+  // and the verdict gates it at the store decision.
   logic       pending_valid;
   logic [2:0] pending_dest;
-  logic [7:0] full_q;
+  logic       pending_held;
+  logic [7:0] stored_full_q;
+  logic [7:0] reserved_full_q;
+  logic       s2_last;
+  logic       commit;
+
+  assign pending_held = pending_valid && !(s2_last && !commit) && !abandon_q;
 
   for (genvar voq = 0; voq < 8; voq++) begin : g_full
     logic [3:0] occupancy;
-    logic [4:0] reserved;
 
     assign occupancy = received[voq] - freed[voq];
-    assign reserved = {1'b0, occupancy} + {4'd0, pending_valid && pending_dest == 3'(voq)};
 
     always_ff @(posedge clk) begin
-      full_q[voq] <= (reserved >= 5'd4);
+      stored_full_q[voq]   <= (occupancy >= 4'd4);
+      reserved_full_q[voq] <= (occupancy == 4'd3) && pending_held && pending_dest == 3'(voq);
     end
   end
 
@@ -144,11 +154,13 @@ module xbar_ingress
   logic       cell_store;
   logic       cell_full;
   logic [2:0] cell_dest;
-  logic       s2_last;
+  logic       voq_full;
 
   assign word0_at_s1 = s1_valid && s1_index == 2'd0;
   assign word3_at_s1 = s1_valid && s1_index == 2'd3;
   assign accept_data = synced && header_ok && header_data;
+  assign voq_full = stored_full_q[header_dest]
+                    || (reserved_full_q[header_dest] && !(s2_last && !commit));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,13 +169,13 @@ module xbar_ingress
       pending_valid <= 1'b0;
     end else begin
       if (word0_at_s1) begin
-        cell_store <= accept_data && !full_q[header_dest];
-        cell_full  <= accept_data && full_q[header_dest];
+        cell_store <= accept_data && !voq_full;
+        cell_full  <= accept_data && voq_full;
       end
 
       // A new cell's reservation replaces the one that ends on the same edge
       if (word0_at_s1) begin
-        pending_valid <= accept_data && !full_q[header_dest];
+        pending_valid <= accept_data && !voq_full;
       end else if (s2_last || abandon_q) begin
         pending_valid <= 1'b0;
       end
@@ -244,7 +256,6 @@ module xbar_ingress
   logic cell_good;
   logic apply;
   logic handshake;
-  logic commit;
   logic [9:0] echo_wait;
   logic echo_open;
 

@@ -166,10 +166,10 @@ module xbar_registers (
     end
   end
 
+  // No reset: the pclk side loads prdata from here two to three pclk cycles
+  // after acknowledge, and a core reset in between must not change it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (pending && !access_write) begin
+    if (pending && !access_write) begin
       read_data <= read_value;
     end
   end
