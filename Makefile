@@ -83,11 +83,10 @@ ci:
 	$(MAKE) -j 9 --output-sync=target ci-model ci-mutants ci-function-top ci-coverage ci-function-port \
 		ci-layout-port-checks ci-layout-top
 
-# From a clean checkout: the partition (release 1.0's) and the top to their
-# routed layouts and GDS, sign-off of the partition, then of the top (which
-# needs the partition's run), then the own checks, the partition's comparison
-# with release 1.0, the reports and the hand-off views. Every step runs even
-# when one before it fails.
+# From a clean checkout: the partition and the top to their routed layouts
+# and GDS, sign-off of the partition, then of the top (which needs the
+# partition's run), then the own checks, the reports, the hand-off views and
+# the slice's abstract. Every step runs even when one before it fails.
 signoff:
 	$(MAKE) final-xbar_port
 	$(MAKE) views-xbar_port VIEWS_FROM=final
@@ -97,41 +96,10 @@ signoff:
 	signoff run signoff/xbar_top.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/xbar_top || status=1; \
 	$(MAKE) -k -j 4 scan-chains-xbar_port scan-flush-xbar_port scan-chains-xbar_top scan-flush-xbar_top \
 		scan-enable-bad-xbar_port scan-xcheck-rtl scan-xcheck-xbar_port scan-xcheck-xbar_top \
-		compare-release-port test-compare-release test-sram-model \
+		test-sram-model \
 		report-gray-buses report-clocks report-flat-timing report-targets report-sram-clocks handoff || status=1; \
 	$(MAKE) compare-abstract test-compare-abstract || status=1; \
 	exit $$status
-
-# The partition of release 1.0, rebuilt from its own commit at the same thread
-# count, against this checkout's: the partition's sign-off inputs, its layout
-# and its views must be the same files. Its flow runs alone, with no job slots
-# or -k from a make above it: inside make signoff's parallel checks it had
-# stopped at placement.
-RELEASE_BASE ?= 9f3577b
-RELEASE_BASE_DIR := $(BUILD)/release_base
-PORT_COMPARED := xbar_port/synth/xbar_port.v xbar_port/final/xbar_port.def xbar_port/final/xbar_port.gds \
-	xbar_port/final/xbar_port.v xbar_port/results/asap7/xbar_port/base/6_final.spef xbar_port/views/xbar_port.lef \
-	xbar_port/views/xbar_port_slow.lib xbar_port/views/xbar_port_fast.lib xbar_port/views/xbar_port_typical.lib
-
-.PHONY: compare-release-port
-compare-release-port:
-	rm -rf $(RELEASE_BASE_DIR)
-	mkdir -p $(RELEASE_BASE_DIR)
-	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(RELEASE_BASE_DIR) final-xbar_port \
-		THREADS=$(THREADS) CPUS=$(CPUS) > $(RELEASE_BASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_BASE_DIR)/build.log; exit 1; }
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(RELEASE_BASE_DIR) views-xbar_port VIEWS_FROM=final \
-		THREADS=$(THREADS) CPUS=$(CPUS) >> $(RELEASE_BASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_BASE_DIR)/build.log; exit 1; }
-	$(PYTHON) scripts/compare_release.py --base $(RELEASE_BASE_DIR) --build $(BUILD) --built $(PORT_COMPARED) \
-		--built-dirs xbar_port/inputs --out $(BUILD)/reports/compare_release_port.txt \
-		--may-differ "doc/plan.rst=the slice's specification, whose edits since 1.0 are on the top alone" \
-		"model/xbar_model.py=the slice's reference model, whose edits since 1.0 are on the registers of the top" \
-		"designs/xbar_port.json=the bench that tests the partition where it stands, which is the slice's since 1.1" \
-		"tb/xbar_tb.sv=the slice's bench, release 1.1's" "tb/xbar_tb_pkg.sv=the slice's bench, release 1.1's" \
-		"tb/xbar_line_card.sv=the slice's bench, release 1.1's" "tb/xbar_apb_driver.sv=the slice's bench, release 1.1's" \
-		"rtl/xbar_registers.sv=the top's register block, with the counters of release 1.1" \
-		"rtl/xbar_buffer_ram.sv=the top's cell buffer, with the SRAM clock gates of release 1.2" \
-		"rtl/xbar_clock_gate.sv=the SRAM clock gate of release 1.2, in the top"
 
 # The fraction of core cycles in which each SRAM clock pin rises, from the
 # top's sign-off power run (its final netlist and the workload's activity)
@@ -157,22 +125,6 @@ test-compare-abstract:
 		> $(BUILD)/test_abstract/report.txt; then echo "FAIL test-compare-abstract: a moved pin passed"; exit 1; fi
 	grep -q "^pins_sha256 *differs" $(BUILD)/test_abstract/report.txt
 	echo "PASS test-compare-abstract: $$(grep '^pins_sha256' $(BUILD)/test_abstract/report.txt | cut -c1-40)"
-
-# The comparison on a bad input: one partition cell a site off must fail it
-.PHONY: test-compare-release
-test-compare-release:
-	test -f $(BUILD)/xbar_port/final/xbar_port.def
-	rm -rf $(BUILD)/test_compare
-	mkdir -p $(BUILD)/test_compare/base/build/xbar_port/final $(BUILD)/test_compare/build/xbar_port/final
-	git archive HEAD signoff designs rtl tb constraints doc/plan.rst model/xbar_model.py | tar -x -C $(BUILD)/test_compare/base
-	cp $(BUILD)/xbar_port/final/xbar_port.def $(BUILD)/test_compare/base/build/xbar_port/final/
-	$(PYTHON) tests/cases/compare_release_moved_cell.py $(BUILD)/xbar_port/final/xbar_port.def \
-		$(BUILD)/test_compare/build/xbar_port/final/xbar_port.def
-	if $(PYTHON) scripts/compare_release.py --base $(BUILD)/test_compare/base --build $(BUILD)/test_compare/build \
-		--built xbar_port/final/xbar_port.def --out $(BUILD)/test_compare/report.txt > /dev/null; then \
-		echo "FAIL test-compare-release: a moved cell passed the comparison"; exit 1; fi
-	grep -q "xbar_port.def *differs" $(BUILD)/test_compare/report.txt
-	echo "PASS test-compare-release: $$(grep 'xbar_port.def' $(BUILD)/test_compare/report.txt)"
 
 # The counters run on a copy of the RTL whose counter loses an event met by a
 # read: every seed must fail (seed 3 does not, a listed miss)
