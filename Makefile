@@ -19,6 +19,7 @@ all: place-xbar_port place-xbar_top
 -include tools/reports.mk
 -include tools/handoff.mk
 -include tools/tests.mk
+-include tools/loop.mk
 -include model/model.mk
 
 # CI lanes, each pinned to cores of its own. The compile of each bench is one
