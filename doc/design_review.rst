@@ -96,8 +96,9 @@ First review
      - medium
      - The loop is budgeted at 192 ns, keeping one credit spare. The egress
        queues an idle cell only when the tx FIFO holds less than one cell. The
-       specification splits the loop into 65 ns for the slice and 125 ns for
-       the line card.
+       line card gets 125 ns, and the slice's share, 76 ns on average and 90
+       ns at most at 20 ns of lane skew (run voq_loop_1), takes up to 23 ns of
+       the spare credit.
      - workload, with the line card model at its full share
      - fixed; workload reads 99.33 with the line card at its 125 ns share
    * - R8
@@ -227,7 +228,7 @@ plan. They are worked the same way.
        line card by k cells or stalls for good.
      - high
      - The slice accepts an echo only 1,024 core cycles (910 ns) after the
-       resync began. The line card answers within 500 ns, so every old echo
+       reset is released. The line card answers within 500 ns, so every old echo
        has arrived by then.
      - resync (tx reset within one loop time after a handshake)
      - fixed; credit model with the wait passes, reset_rx and model runs pass

@@ -112,7 +112,8 @@ bits      field    meaning
 [5:3]     src      input port that the data cell came from (0 on idle cells)
 [37:6]    freed    eight 4-bit counts, VOQ d at [4d+9:4d+6]: cumulative cells of
                    this port's VOQ d freed or dropped, mod 16
-[45:38]   sent     cumulative egress data cells sent before this cell, mod 256
+[45:38]   sent     cumulative egress data cells sent before this cell, mod 256;
+                   not a count in a resync cell
 [55:46]   zero     sent as 0
 [63:56]   check    header check
 ========= ======== ==============================================================
@@ -148,12 +149,15 @@ check both pass, the ingress:
 
 The line card does the same with the egress header's ``sent``. A gap against
 its own received count means egress cells were lost on the way, and it
-counts them as received and freed, so they come back in ``ret``.
+counts them as received and freed, so they come back in ``ret``. The
+``sent`` field of a resync cell is not a count (it reads 0 after a tx or core
+reset), and the line card ignores it.
 
 A cell whose header check fails is dropped and counted, and its header is
-ignored. A cell whose CRC-32 fails is dropped and counted and its header is
-ignored too, even when the header check passes, because a corrupted
-destination can pass the 8-bit check. In both cases the credit comes back
+ignored. A cell that fails both checks counts in HDR_ERR only. A cell whose
+CRC-32 fails is dropped and counted and its header is ignored too, even when
+the header check passes, because a corrupted destination can pass the 8-bit
+check. In both cases the credit comes back
 through the sent count of a later good cell. ``freed[d]`` also advances by one
 for each pulse on ``voq_free[d]``, when a stored cell has left the VOQ. During
 a resynchronization the ingress reads only the resync flag and the ``ret`` and
@@ -167,14 +171,14 @@ handshake with the line card before any data cell moves:
 
 1. The egress sends only resync idle cells, with the true ``freed[d]`` in the
    header and ``received[d]`` in the payload. The ingress drops every data cell,
-   uncounted.
+   uncounted. Cells that fail a check are counted as at any other time.
 2. The line card, on each resync cell, sets ``sent[d] = received[d]`` and its
    freed counts from the header, and sends only resync idle cells (its echo),
    with ``ret`` and ``recv`` true, until it receives a header without the flag.
 3. On the first good resync cell from the line card that arrives at least
-   1,024 core cycles (910 ns) after the resync began, the egress sets its sent
-   count to ``recv`` and its returned count to ``ret``, and from then on sends
-   unflagged cells. The ingress accepts data cells again, and only from
+   1,024 core cycles (910 ns) after the reset is released, the egress sets
+   its sent count to ``recv`` and its returned count to ``ret``, and from then
+   on sends unflagged cells. The ingress accepts data cells again, and only from
    unflagged cells. Later resync cells from the line card are ignored.
 4. The line card, on the first unflagged header after its echo, returns to
    normal operation.
@@ -316,9 +320,9 @@ chains         path                       flops   lockups   inverts
 Registers
 ---------
 
-APB accesses are 32 bits wide. Each port has seven event counters of 32 bits
-that count up from zero after a core reset, wrap from 32'hFFFF_FFFF to zero,
-and are never cleared by an access. A write to a counter is taken and
+APB accesses are 32 bits wide, and PADDR[1:0] is ignored. Each port has
+seven event counters of 32 bits that count up from zero after a core reset,
+wrap from 32'hFFFF_FFFF to zero, and are never cleared by an access. A write to a counter is taken and
 ignored. A read returns the count as it stood at the start of the core cycle
 in which the access is applied, so an event that reaches the counter in that
 cycle is in the next read.
@@ -327,8 +331,11 @@ cycle is in the next read.
 address       name      access meaning
 ============= ========= ====== ===========================================================
 0x000         ID        RO     32'h5842_0002 (release 1.1)
-0x004         LC_CREDIT RW     [7:0] line card receive credits, reset 32
-0x008         STATUS    RO     [7:0] deskew locked, [15:8] resync in progress, by port
+0x004         LC_CREDIT RW     [7:0] line card receive credits, reset 32; [31:8] read 0
+                               and ignore writes
+0x008         STATUS    RO     [7:0] deskew locked, by port; [15:8] resync in progress,
+                               by port, from the reset's assertion until the handshake
+                               ends; [31:16] read 0
 0x100 + 0x20N RX_CELLS  RO     port N data cells committed
 0x104 + 0x20N TX_CELLS  RO     port N data cells sent
 0x108 + 0x20N CRC_ERR   RO     port N cells dropped for CRC-32
@@ -345,9 +352,9 @@ above gives ``apb_pslverr``.
 Software reads a rate as the difference of two reads of a counter, taken
 modulo 2^32, divided by the time between them. It needs no clear, and no
 event is lost or counted twice between two reads, whatever the timing of the
-accesses against the events. Each counter takes at most one event a cell
-time (8.03 ns at line rate), so 32 bits wrap after 2^32 events, 34.5 s at
-line rate, and a poll every 30 s or faster never misses a wrap. The error
+accesses against the events. Each counter takes on average at most one
+event a cell time (8.03 ns at line rate), so 32 bits wrap after 2^32 events,
+34.5 s at line rate, and a poll every 30 s or faster never misses a wrap. The error
 counters have the same width as the cell counters because a failing link can
 raise them on every cell. A core reset sets every counter to zero, and
 software that sees a count fall takes the last value read before it as lost.
@@ -378,7 +385,7 @@ VOQ write and read of one slot                  cannot happen: the ingress write
                                                 only after ``voq_free``
 output buffer written and read in one cycle     both happen; they are different cells
                                                 (read of a whole cell only)
-APB write to a counter and an event in the     the write is ignored; the event is counted
+APB write to a counter and an event in the      the write is ignored; the event is counted
 same cycle
 APB read of a counter and an event in the same  the read returns the value before the
 cycle                                           event, and the next read counts it

@@ -181,41 +181,53 @@ load a VOQ gets one cell per 64.3 ns (72 core cycles). Four credits carry that
 rate over a loop of up to 257 ns, but random traffic bunches, and freed
 credits often ride together in one header. We therefore keep one credit
 spare and budget the loop at three cells, 3 x 64.3 ns, rounded to 192 ns.
-The slice's share is about 65 ns at the worst legal lane skew:
+
+The slice's share runs from a cell's first word at the rx pins to the last
+word of the egress cell whose header frees its slot. At 20 ns of lane skew,
+the most that depth 12 takes, it is 76 ns on average for a lone cell and 90
+ns at most (run voq_loop_1, means below):
 
 ============================================================ =======
 step in the slice                                             ns
 ============================================================ =======
-deskew, 3.5 ns plus up to 12 ns of lane skew                  16
-rest of the cell's words (6 ns), CRC-32 check and commit      10
-arbitration and transfer until the last word leaves the VOQ   8
-header wait for the next egress cell                          8
-tx FIFO, a cell ahead or a slot boundary, and its crossing    13
-striping, a marker slot and the cell's four lane cycles       10
-total                                                         65
+deskew, two lane cycles from the pins plus 20 ns of skew      26
+rest of the cell's words, CRC-32 check and commit             9
+arbitration and transfer until the last word leaves the VOQ   7
+header wait for the next egress cell                          13
+tx FIFO write and its crossing                                12
+slot start or marker, and the cell's four lane cycles         9
+total                                                         76
 ============================================================ =======
+
+The header wait is the long step at light load. The egress writes an idle
+cell only when its tx FIFO holds less than one cell, and an entry is freed
+about 18 ns after its cell leaves, so only one egress slot in three carries
+a header and a freed count waits up to about 27 ns for one.
 
 The line card gets about 125 ns, measured from the last word of an egress
 cell at the tx pins to the first word, at the rx pins, of the cell that uses
 its credit. That covers its PHYs, the link in both directions, its CRC check
 and its choice of the next cell. The bench's line card model takes exactly
-that share. The two shares add to 190 ns, and the remaining 2 ns are kept in
-hand. Arbitration waits under contention come out of the spare credit.
+that share. The loop is then 201 ns on average and 215 ns at most, 9 to 23 ns
+over the three-credit budget. That time comes out of the spare credit, which
+keeps 56 ns of its 64 ns on average and 42 ns at worst for arbitration waits
+under contention.
 
 One consequence must be stated plainly. A single flow, from one input to one
-output with no other traffic, can have only four cells in its loop, so at the
-budgeted loop it gets one cell per 48 ns, about a sixth of line rate. The
-line rate guarantee holds for traffic spread over the outputs, as uniform
-random traffic is.
+output with no other traffic, can have only four cells in its loop, so it
+gets one cell per 50 ns on the average loop (54 ns on the longest), about a
+sixth of line rate. The line rate guarantee holds for traffic spread over the
+outputs, as uniform random traffic is.
 
 Egress credits
 ~~~~~~~~~~~~~~
 
 The egress loop runs from the egress sending a data cell to its seeing the
 returned count that frees it. Its slice share is the tx side (about 23 ns)
-plus the rx side (about 26 ns). With the line card at the same 125 ns the
-loop is about 174 ns, which at one cell per 8.03 ns holds 22 cells. LC_CREDIT
-must therefore be at least 23 for line rate with one credit spare. Its reset
+plus the rx side up to the commit (35 ns at 20 ns of lane skew, run
+voq_loop_1). With the line card at the same 125 ns the loop is about 183 ns,
+which at one cell per 8.03 ns holds 23 cells. LC_CREDIT must therefore be at
+least 24 for line rate with one credit spare. Its reset
 value is 32, which covers a loop of 257 ns. A line card with a smaller buffer
 has its credits written before traffic starts. The bench's line card model
 offers 32.
@@ -355,7 +367,9 @@ slice's view of a VOQ is never fuller than the line card's.
 
 A lane error (an overflow, or markers that do not head all four lanes
 together) drops lock. The partial cell and the cells up to the next marker are
-lost, and their credits come back through later sent counts. The sent-count
+lost, and their credits come back through later sent counts. The port locks
+again at the first marker that heads all four lanes. For markers out of line
+that is the marker where the error shows, so the period after it is kept. The sent-count
 gap can never exceed four, because a line card never has more than four cells
 outstanding for one VOQ.
 
@@ -463,7 +477,7 @@ reaches it. If a tx reset starts a new resync within that round trip, one of
 those old flagged cells would be taken as the new echo, and the egress would
 restart from a received count that misses the data cells the line card got
 in between. So the slice accepts an echo only once 1,024 core cycles (910 ns)
-have passed since the resync began. The line card answers a resync cell
+have passed since the reset was released. The line card answers a resync cell
 within 500 ns, so every flagged cell of an earlier handshake has arrived by
 then, and any flagged cell after it answers the new resync. The wait costs
 about a microsecond per reset, which is nothing next to the reset itself.

@@ -1,11 +1,11 @@
 VOQ loop: the slice's share for lone cells
 ==========================================
 
-The plan's VOQ loop budget gives the slice about 65 ns of the loop, counted
+The plan's VOQ loop budget gave the slice about 65 ns of the loop, counted
 at 12 ns of lane skew. The slice is built with a deskew depth of 12, which
 takes 20 ns, and the egress sends an idle cell only when its tx FIFO is
-empty. We measured the slice's share on the RTL of commit a3b82a4 at both
-skews, with one cell in the slice at a time, so no arbitration waits are in
+empty. Run voq_loop_1 measured the slice's share on the RTL of commit
+a3b82a4 at both skews, with one cell in the slice at a time, so no arbitration waits are in
 the figures.
 
 The share of a cell runs from its first word at the rx pins (word 0 on the
