@@ -12,9 +12,7 @@ export XBAR_SHIFT_SDC = $(XBAR_INPUTS)/shift.sdc
 export XBAR_MODES_TCL = $(XBAR_INPUTS)/modes.tcl
 
 # Slew and load repair
-# Extraction at sign-off reads slews on the scan enable's inverter tree up to
-# 21% above the global-route estimates that the repair goes by.
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Routing

@@ -19,3 +19,19 @@ read_sdc -mode shift $::env(XBAR_SHIFT_SDC)
 # finds no such path, so the cut stands here and not in the constraints.
 set_false_path -from [get_ports {rx*_clk tx_clk}]
 set_mode func
+
+# Scan enable tree
+# Both modes hold scan_en by case analysis, which leaves its inverter tree
+# with ideal slews, so no repair ever sees it. Sign-off reads those slews
+# with scan_en free, so the tree gets one slew repair of its own that way.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
