@@ -48,6 +48,11 @@ presetn          The pclk side of the APB bridge. An access in progress is aband
 No interface accepts a transfer while the logic behind it is in reset: the
 ingress stores no cell, the egress takes no cell from the output buffer, and
 an APB access waits (``apb_pready`` low) while core_clk logic is in reset.
+The one exception is an APB access that the core applied just before its
+reset took effect. It can still complete up to the third pclk edge after
+``core_rst_n`` falls (30 ns). A read that completes then returns the value
+from before the reset, and a write that completes then has been cleared by
+the reset. Every other access waits and completes after the reset.
 
 Cells on the lanes
 ------------------
@@ -393,13 +398,13 @@ back-to-back reads of one counter               each returns the count at its ow
                                                 cycle; no event is lost or counted twice
 core reset during an APB access                 the access waits and completes after the
                                                 reset (a write is applied to the reset
-                                                registers, a read returns the count
-                                                since the reset)
+                                                registers, a read returns the value
+                                                since the reset), unless the core had
+                                                applied it, which completes within 30
+                                                ns (Clocks and resets)
 core reset as a counter read completes          the read returns the count before the
-                                                reset, or that value with some bits
-                                                cleared (the read data register is
-                                                reset under the pclk side's sample);
-                                                every count is lost with the reset
+                                                reset; every count is lost with the
+                                                reset
 APB reset during an access                      the access is abandoned; a write may or
                                                 may not have taken effect
 rx reset during a cell                          the partial cell is abandoned (never

@@ -411,6 +411,15 @@ synchronized again into each partition's rx and tx domains.
 No interface accepts a transfer while the logic behind it is in reset. The
 ingress stores no cell, the egress takes no cell from its output buffer, and
 an APB access waits with ``apb_pready`` low while the core logic is in reset.
+The bridge leaves one window. The register block enters reset at most six
+core cycles (5.3 ns) after ``core_rst_n`` falls, and an access that it
+applied and acknowledged just before that is still seen by the pclk side's
+synchronizer, which raises ``apb_pready`` two pclk cycles later. Such an
+access therefore completes up to the third pclk edge after the pin falls
+(30 ns). A read then returns the value from before the reset, because the
+read data register has no reset and is loaded only by a read, and a write
+has been applied and then cleared by the reset. Every other access waits
+and completes after the reset.
 
 What each reset does alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
