@@ -20,6 +20,7 @@ all: place-xbar_port place-xbar_top
 -include tools/handoff.mk
 -include tools/tests.mk
 -include tools/loop.mk
+-include tools/reset_tail.mk
 -include model/model.mk
 
 # CI lanes, each pinned to cores of its own. The compile of each bench is one

@@ -198,7 +198,12 @@ through within about 360 ns of the reset's end. A link that corrupts every
 cell for longer than that must be reset again once it is sound.
 
 The line card does not start a resync of its own. A line card reset is
-followed by an rx reset of its port. While a tx or core reset lasts the
+followed by an rx reset of its port, asserted with it. Cells that the slice
+built before that reset took effect, old resync cells and unflagged headers
+among them, leave the tx pins for up to 45 ns after ``pN_rx_rst_n`` falls
+(42 ns measured in run rx_reset_tail_1). For 50 ns after its own reset,
+counted at the slice's tx pins, the line card therefore ignores everything
+that it receives from the slice. While a tx or core reset lasts the
 transmit lanes are idle (valid low, data 0), and they start with a marker.
 
 Partition ``xbar_port``

@@ -82,3 +82,4 @@ xbar_top_sram_gates_8,2026-12-22,xbar_top,final,,,,,,,4912ef6,"the delay buffers
 xbar_top_signoff_14,2026-12-22,xbar_top,signoff,,,,,,,4912ef6,"make signoff from a clean clone (fourth try of release 1.2); stopped during the partition's sign-off when its layout's parasitics check failed as run 13's"
 xbar_top_sram_gates_9,2026-12-22,xbar_top,final,46.9,0,13.0,,,,8222360,"the nets between the top chains' output delay buffers named on their own (twelve threads); signoff --only parasitics,clocks,slack,electrical passes (3, 13, 36, 13 items; setup +71.0 ps, hold +5.1 ps at scan_in[5] in shift fast, port registers within 23.9 ps of their mean); make report-flat-timing passes: func +49.9/+14.3 ps, shift +548.3/+3.2 ps (scan_in[5] into port 2's chain); 20 chains flushed; make doc-tables: core_clk 526.5 ps and 84.2 ps skew slow, SRAMs 23 to 50 ps ahead of the registers' mean"
 voq_loop_1,2026-12-22,xbar_top,sim,,,,,,,a3b82a4,"make voq-loop (RTL, 16 seeds x 200 lone cells per skew): the slice's share of the VOQ loop 63.9 / 76.2 / 90.2 ns at 20 ns of lane skew and 55.9 / 68.1 / 82.3 ns at 12 ns; header wait 13.2 ns on average (runs/voq_loop.rst)"
+rx_reset_tail_1,2026-12-22,xbar_top,sim,,,,,,,9fa18e5,"make reset-tail (RTL, 16 seeds x 100 resets per load): the last cell built before pN_rx_rst_n fell leaves the tx pins at most 42.0 ns after the pin (burst load; 34.3 ns at line rate, 25.7 ns idle), against a bound of 44.9 ns; tx reset 2.0 ns, core reset 6.4 ns (runs/rx_reset_tail.rst)"
