@@ -76,6 +76,7 @@ inputs-xbar_top: $(TOP_DIR)/synth/done $(PORT_VIEWS_TARGET)
 	$(call top_refresh,$(TOP_FLOW)/post_floorplan.tcl,$(TOP_INPUTS)/post_floorplan.tcl,2_1_floorplan)
 	$(call top_refresh,$(TOP_FLOW)/modes.tcl,$(TOP_INPUTS)/modes.tcl,4_1_cts)
 	$(call top_refresh,$(TOP_FLOW)/pre_global_route.tcl,$(TOP_INPUTS)/pre_global_route.tcl,5_1_grt)
+	$(call top_refresh,$(TOP_FLOW)/post_detail_route.tcl,$(TOP_INPUTS)/post_detail_route.tcl,5_2_route)
 	$(call top_refresh,constraints/xbar_top/shift.sdc,$(TOP_INPUTS)/xbar_top_shift.sdc,4_1_cts)
 	python3 $(TOP_FLOW)/floorplan.py --netlist $(TOP_INPUTS)/xbar_top.v --partition-lef $(TOP_INPUTS)/xbar_port.lef \
 	  --sram-lef $(SRAM_LEF) --out $(TOP_BUILD)/floorplan --sources $(TOP_BUILD)/floorplan/power_sources.toml \
