@@ -55,3 +55,4 @@ export XBAR_MODES_TCL         = $(TOP_INPUTS)/modes.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_INPUTS)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL  = $(TOP_INPUTS)/post_detail_route.tcl
