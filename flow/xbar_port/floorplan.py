@@ -27,6 +27,8 @@ def parse_arguments():
     parser.add_argument("--growth", type=float, default=1.11,
                         help="placed cell area over the scan netlist's: repair, hold buffers and clock trees")
     parser.add_argument("--aspect", type=float, default=2.0, help="core width over height")
+    parser.add_argument("--core-size", type=float, nargs=2, default=[114.048, 57.24],
+                        help="fixed core width and height, um (release 1.0's); 0 0 sizes it from the cells")
     parser.add_argument("--margin", type=float, default=1.08, help="die edge to core, um")
     parser.add_argument("--pin-tracks", type=int, default=4, help="least pin spacing, in tracks")
     parser.add_argument("--makefile", required=True)
@@ -70,6 +72,14 @@ def outline(area, arguments):
     core_area = area * arguments.growth * 1.005 / arguments.utilization
     height = snap(math.sqrt(core_area / arguments.aspect), ROW_HEIGHT)
     width = snap(core_area / height, SITE_WIDTH)
+
+    # The partition's pins set the slice's, so the outline stays release
+    # 1.0's while the cells still fit it, and chip integration keeps the
+    # slice's abstract.
+    if arguments.core_size[0] > 0:
+        print(f"floorplan: the cells alone would give a core of {width:.3f} x {height:.3f} um")
+        width = snap(arguments.core_size[0], SITE_WIDTH)
+        height = snap(arguments.core_size[1], ROW_HEIGHT)
     margin = snap(arguments.margin, ROW_HEIGHT)
     die = (0.0, 0.0, snap(width + 2 * margin, SITE_WIDTH), snap(height + 2 * margin, ROW_HEIGHT))
     core = (margin, margin, margin + width, margin + height)
@@ -152,8 +162,10 @@ def main():
     area = placed_area(db, block)
     die, core = outline(area, arguments)
     with open(arguments.makefile, "w") as out:
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
         out.write(f"# Outline for {area:.1f} um2 of scan netlist cells, grown by {arguments.growth:.2f} "
-                  f"to {area * arguments.growth:.1f} um2, at {arguments.utilization:.0%} utilization\n")
+                  f"to {area * arguments.growth:.1f} um2, at {area * arguments.growth / core_area:.1%} "
+                  f"utilization\n")
         out.write("export DIE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*die))
         out.write("export CORE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*core))
 
