@@ -27,6 +27,18 @@ set_false_path -from [get_ports {core_clk pclk}]
 # aims at 12 ps on paths that only shift has. Sign-off keeps the 8 ps of the
 # constraints.
 set_clock_uncertainty -hold 0 [get_clocks test_clk]
+
+# Input hold target while shifting
+# With both corners in one session the timer reads the reference register's
+# latency some 8 ps off at the fast corner: the repair saw +1.2 ps at port
+# 5's lane input rx0_data[27], where sign-off reads -3.0 ps. So the repair
+# aims 15 ps higher at the shift inputs, and sign-off keeps the constraints'
+# budget of 0.
+set shift_inputs [all_inputs -no_clocks]
+foreach port [get_ports {test_mode scan_en p*_tx_clk p*_rx_rst_n p*_tx_rst_n}] {
+    set shift_inputs [lsearch -all -inline -not -exact $shift_inputs $port]
+}
+set_input_delay {*}[at_mean_arrival test_clk] -min -15 $shift_inputs
 set_mode func
 
 # The repair's own way with ends that meet the hold margin, where the make
