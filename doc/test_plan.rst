@@ -81,11 +81,19 @@ Runs
    * - reset_core
      - ``core_rst_n`` alone in mid-traffic, held 20 ns, at several phases. An
        APB write during the reset, and an APB access and a cell on every port
-       in the first cycle after the reset ends.
+       in the first cycle after the reset ends. Then 20 reads, of ID and of
+       LC_CREDIT in turn, each met by a core reset that falls 0 to 50 ns
+       after the read's setup edge (2.5 ns steps) and is held 20 to 60 ns.
+       LC_CREDIT is written to 40 to 47 before each of its reads.
      - Losses exactly as the specification lists. Every port resynchronizes and
        then carries line rate with VOQ_DROP at 0. The APB write waits and is
-       applied to the reset registers, and the later access completes. The
-       run then makes the checks of reset_apb at line rate.
+       applied to the reset registers, and the later access completes. A read
+       that the core applied before its reset took effect raises
+       ``apb_pready`` by the third pclk edge after ``core_rst_n`` falls, and
+       the requester sees it one edge later. It returns ID or the LC_CREDIT
+       value just written. Every other read completes after the reset, with
+       ID or 32. The sweep must meet both kinds. The run then makes the checks
+       of reset_apb at line rate.
    * - reset_rx
      - ``pN_rx_rst_n`` alone on each port in turn, mid-cell and between cells,
        with its edge swept across the core_clk period around an ingress commit
@@ -109,13 +117,19 @@ Runs
        in the first cycle after it.
    * - reset_apb
      - ``presetn`` alone during traffic and during APB reads and writes, and
-       an access in the first pclk cycle after it ends.
+       an access in the first pclk cycle after it ends. Then six writes to
+       LC_CREDIT that wait for ``apb_pready`` while ``presetn`` falls between
+       two pclk edges and is held 40 ns, stepped 5 ns apart over the access
+       phase. The requester drops each access at the next pclk edge.
      - No cell lost, registers and counters keep their values, and the first
        access after the reset completes correctly. An abandoned write has
-       either taken effect or not. In the top's run list these checks are made
-       by reset_core, after its second core reset, so that the list has room
-       for the counters run. The partition's list keeps reset_apb as a run of
-       its own.
+       either taken effect or not. The slave's own assertion on ``pready``
+       outside an access phase stays quiet, since the slave may answer a
+       dropped access in the cycle it is dropped and the two after, and ID
+       reads correctly after each reset. In the top's run list these checks
+       are made by reset_core, after its second core reset, so that the list
+       has room for the counters run. The partition's list keeps reset_apb as
+       a run of its own.
    * - hotspot
      - All eight inputs send to output 6 while its line card withholds credit,
        so its output buffer fills. The arbiter's counter for output 6 is held
@@ -131,13 +145,25 @@ Runs
        destination is changed with a header check that still passes and a
        CRC-32 that fails (S4), gaps of 1 to 4 lost cells to one VOQ, a line
        card overrunning a full VOQ behind a blocked output, and a marker out
-       of line on one lane. Then port 0's rx lanes fall silent (empty slots)
+       of line on one lane. Then every output is blocked and input 0 holds 2,
+       3 and then 4 cells in each of its VOQs. At each count an idle cell of
+       line card 0 is turned into a data header for one VOQ, with a passing
+       header check and a failing CRC-32, and a good cell to the same VOQ
+       follows in the next slot. The eight cells sent with 3 held are spread
+       over 900 ns, in which the slots' phase against core_clk drifts by a
+       whole core cycle. Then port 0's rx lanes fall silent (empty slots)
        while its line card withholds credit and every input sends to output
        0, and then line rate traffic resumes.
      - Exactly the damaged and overrun cells are lost, and the cells up to the
-       next marker after the lane error. CRC_ERR, HDR_ERR, VOQ_DROP, LOST and
-       LANE_ERR step as the specification says. While port 0 is silent its
-       egress goes on to exactly LC_CREDIT cells on the returned count of the
+       first marker that heads all four lanes after the lane error (for a
+       marker out of line, the marker where the error shows, so the period
+       after it is kept). CRC_ERR, HDR_ERR, VOQ_DROP, LOST and
+       LANE_ERR step as the specification says. A good cell behind a cell
+       whose CRC-32 failed is stored and delivered with 2 or 3 cells held,
+       and only those sent beyond the credit with 4 held are dropped, so each
+       VOQ of input 0 holds 3, 4 and 4 cells after the three counts. While
+       port 0 is silent its egress goes on to exactly LC_CREDIT cells on the
+       returned count of the
        last header, which starts with bit 7 clear. The line card holds four
        credits per VOQ again once the sent counts have come round, and the
        throughput over the last 20 us is at least 99%. With every counter
@@ -210,8 +236,12 @@ in the testbench README (section Counters poll). Its checks:
      - two reads with ``apb_psel`` held high never go down and each counts at
        its own cycle; a write then a read returns the count
    * - core reset during a poll
-     - an access across the reset returns at most the count before it, or 0;
-       after it the counts and the bench's own count restart from 0
+     - a read across the reset that the requester sees by the fourth pclk
+       edge after ``core_rst_n`` falls returns the count before the reset,
+       within the 64-cycle window (up to three TX_CELLS and one event of each
+       ingress kind may reach the pins after the pin fell); a later one
+       waited for the reset and counts as a read after it; after the reset
+       the counts and the bench's own count restart from 0
 
 The run is ``+test=counters``, the twelfth of the top's list. It passes with
 seeds 1 (the sign-off seed), 2 and 3. The latency from an event at the pins to
@@ -241,6 +271,22 @@ Misses of this run:
   The fault case escapes seed 3 for this reason. Moving the reset early in
   the poll was tried and not kept, because the run's LC_CREDIT write then
   met a poll access (no pready) or seed 3 failed its blocked output 5.
+* The run used to write LC_CREDIT after its core reset while the poll went
+  on, and both drove the APB requester in one cycle. The bus then carried
+  the write, and the poll took the read data register's old value as its
+  read. With the read data register no longer reset, seed 1 failed on it.
+  The requester now serves its callers in turn, and the run leaves
+  LC_CREDIT at its reset value of 32.
+* The poll seldom completes a read within 40 ns of the core reset pin's
+  fall: one or two reads on seeds 1, 3, 4 and 8, none on the other four of
+  seeds 1 to 8. A register block whose read data register the core reset
+  clears fails the run only on seeds 1 and 8, the seeds on which such a
+  read had counted events before the reset. The read sweep of reset_core
+  is the test of that case.
+* Seed 5 fails the fit of the latency (one read of port 2 RX_CELLS after the
+  core reset, one event short at the latency that explains the others).
+  The previous bench failed seed 5 too, on port 0 TX_CELLS before the
+  reset, so the fit, and not the slice, is taken to be at fault.
 * No access met a LANE_ERR event.
 * No run of the top's list reaches the carry from the lower 16 bits of a
   counter into its upper half, since 65,536 events on one counter take 526 us
@@ -357,6 +403,16 @@ runs beside the mutant draw and coverage. The bench time is therefore under
 between runs: the release run met the aim, but it is not held reliably, and
 this stands as a weakness.
 
+The cases for the faults at the ports (a good cell behind a CRC-32 error in
+errors, reads met by a core reset in reset_core, presetn during a waiting
+write in reset_apb) lengthen the twelve runs from 273 us to 284 us of
+simulated time: errors from 23 to 28 us and reset_core from 15 to 21 us. On
+a loaded machine ``signoff run signoff/xbar_top.toml --only bench -j 3`` read
+38.8 s with them, and 49.9 s for the bench before them under a heavier load,
+so these two figures show the load rather than the bench. The partition's
+list (``signoff/xbar_port.toml``) read 35.9 s. Scaled by the simulated time,
+the 31.8 s of sign-off run 12 becomes about 33 s.
+
 Scoreboard
 ----------
 
@@ -367,7 +423,8 @@ received. A run passes only if these rules hold:
   losses below.
 * The only losses are those the specification lists for the events that the
   run caused: the damaged cells, the overrun cells, the cells between a lane
-  error and the next marker, and for each reset the cells in its row of the
+  error and the first marker that heads all four lanes after it, and for
+  each reset the cells in its row of the
   reset table. A loss may not be followed later by the lost cell.
 * A cell within two synchronizer cycles of a reset edge may be carried or
   lost, and the scoreboard accepts either. Every other cell has one allowed
@@ -457,4 +514,11 @@ undecided proof counts as a survivor.
 
 The bench's own new checks are each seen to fail once: the pready check and
 the back-to-back read on a broken APB requester (tests/cases), and the 22 ns
-skew check on the mutant it was written for.
+skew check on the mutant it was written for. The broken requester no longer
+builds with the bench, since it lacks the access times and the paired reads
+that the counters run uses, so ``make bench-faults`` fails at its build and
+those two checks are not seen to fail with the present bench. The slave's
+own assertion on ``pready`` outside an access phase fires on a copy of the
+RTL that holds ``pready`` one cycle past the access
+(``tests/cases/apb_pready_after_access.patch``), at the first access of the
+apb run.
