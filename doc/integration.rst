@@ -164,8 +164,8 @@ reset            held low     what it clears alone
 No port accepts a transfer while the logic behind it is in reset, and an APB
 access waits with ``apb_pready`` low while the core is in reset. Only an
 access that the core applied just before its reset took effect completes
-during the reset, up to the third pclk edge after ``core_rst_n`` falls (30
-ns). A read then returns the value from before the reset, and a write has
+during the reset, within 40 ns of ``core_rst_n`` falling (``apb_pready``
+rises by the third pclk edge). A read then returns the value from before the reset, and a write has
 been cleared by the reset. Every other access waits and completes after the
 reset. The interface
 document gives the full effect of each reset (Clocks and resets) and the

@@ -49,8 +49,9 @@ No interface accepts a transfer while the logic behind it is in reset: the
 ingress stores no cell, the egress takes no cell from the output buffer, and
 an APB access waits (``apb_pready`` low) while core_clk logic is in reset.
 The one exception is an APB access that the core applied just before its
-reset took effect. It can still complete up to the third pclk edge after
-``core_rst_n`` falls (30 ns). A read that completes then returns the value
+reset took effect. Its ``apb_pready`` can still rise up to the third pclk
+edge after ``core_rst_n`` falls, so it completes within 40 ns of the fall. A
+read that completes then returns the value
 from before the reset, and a write that completes then has been cleared by
 the reset. Every other access waits and completes after the reset.
 
@@ -405,7 +406,7 @@ core reset during an APB access                 the access waits and completes a
                                                 reset (a write is applied to the reset
                                                 registers, a read returns the value
                                                 since the reset), unless the core had
-                                                applied it, which completes within 30
+                                                applied it, which completes within 40
                                                 ns (Clocks and resets)
 core reset as a counter read completes          the read returns the count before the
                                                 reset; every count is lost with the

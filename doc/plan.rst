@@ -415,8 +415,8 @@ The bridge leaves one window. The register block enters reset at most six
 core cycles (5.3 ns) after ``core_rst_n`` falls, and an access that it
 applied and acknowledged just before that is still seen by the pclk side's
 synchronizer, which raises ``apb_pready`` two pclk cycles later. Such an
-access therefore completes up to the third pclk edge after the pin falls
-(30 ns). A read then returns the value from before the reset, because the
+access therefore has ``apb_pready`` high by the third pclk edge after the pin
+falls and completes at the fourth, within 40 ns. A read then returns the value from before the reset, because the
 read data register has no reset and is loaded only by a read, and a write
 has been applied and then cleared by the reset. Every other access waits
 and completes after the reset.
