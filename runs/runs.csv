@@ -83,3 +83,12 @@ xbar_top_signoff_14,2026-12-22,xbar_top,signoff,,,,,,,4912ef6,"make signoff from
 xbar_top_sram_gates_9,2026-12-22,xbar_top,final,46.9,0,13.0,,,,8222360,"the nets between the top chains' output delay buffers named on their own (twelve threads); signoff --only parasitics,clocks,slack,electrical passes (3, 13, 36, 13 items; setup +71.0 ps, hold +5.1 ps at scan_in[5] in shift fast, port registers within 23.9 ps of their mean); make report-flat-timing passes: func +49.9/+14.3 ps, shift +548.3/+3.2 ps (scan_in[5] into port 2's chain); 20 chains flushed; make doc-tables: core_clk 526.5 ps and 84.2 ps skew slow, SRAMs 23 to 50 ps ahead of the registers' mean"
 voq_loop_1,2026-12-22,xbar_top,sim,,,,,,,a3b82a4,"make voq-loop (RTL, 16 seeds x 200 lone cells per skew): the slice's share of the VOQ loop 63.9 / 76.2 / 90.2 ns at 20 ns of lane skew and 55.9 / 68.1 / 82.3 ns at 12 ns; header wait 13.2 ns on average (runs/voq_loop.rst)"
 rx_reset_tail_1,2026-12-22,xbar_top,sim,,,,,,,9fa18e5,"make reset-tail (RTL, 16 seeds x 100 resets per load): the last cell built before pN_rx_rst_n fell leaves the tx pins at most 42.0 ns after the pin (burst load; 34.3 ns at line rate, 25.7 ns idle), against a bound of 44.9 ns; tx reset 2.0 ns, core reset 6.4 ns (runs/rx_reset_tail.rst)"
+xbar_port_faults_1,2026-12-22,xbar_port,signoff,54.8,0,17.2,,0,3685.2,a3b82a4,"partition from the mended ingress (twelve threads); signoff run beside the work: electrical failed slew on nine scan enable pins (0.3228 ns against 0.32, an INVx1 driving eight SE pins); bench, coverage and gate-level counters runs failed on the bench's old poll check; every other item passed"
+xbar_port_faults_2,2026-12-22,xbar_port,final,,,,,,,1ad126c,"slew margin 30%: the same nine SE pins at 0.3274 ns (signoff --only electrical); the timer gives the scan enable tree ideal slews under case analysis"
+xbar_port_faults_3,2026-12-22,xbar_port,final,55.2,0,17.2,,,,dc2f687,"one repair_design with scan_en free: signoff --only parasitics,electrical,slack,clocks pass"
+xbar_top_faults_3,2026-12-22,xbar_top,final,50.9,0,13.8,,,,dc2f687,"top on partition xbar_port_faults_3: signoff --only of 21 items all pass except routing (4 M5 violations between the nets of rdata_out[42] and [43] of u_output_buffer3.u_ram.u_high); make report-flat-timing: func +43.2/+13.8 ps, shift +525.6/+13.2 ps"
+xbar_top_faults_4,2026-12-22,xbar_top,final,,,,,,,334418e,"a second router call after the first: the same 4 violations"
+xbar_top_faults_6,2026-12-22,xbar_top,final,50.9,0,13.8,,,,59bbd4a,"leftover violations routed again round a 0.4 um blockage: 0 violations; signoff --only routing,lvs,slack,electrical,parasitics pass; handoff 22 of 22; make compare-abstract failed, 574 top pins 48 nm off release 1.1's (the partition's outline had grown 0.162 um)"
+xbar_port_faults_7,2026-12-22,xbar_port,final,,,,,,,cb10e56,"outline fixed at release 1.0's 114.048 x 57.24 um core: pins equal release 1.0's; signoff --only placement,lvs,grid,electrical,parasitics,slack,routing pass"
+xbar_top_faults_7,2026-12-22,xbar_top,final,30.1,0,12.7,,,,cb10e56,"compare-abstract passes (5 of 5); signoff --only slack failed hold/shift/FF by 3.0 ps at u_port5/rx0_data[27] (120 of 20922 ends), which the repair's two-corner session read at +1.2 ps"
+xbar_top_faults_8,2026-12-22,xbar_top,final,31.7,0,12.7,,,,adc1d45,"the repair aims 15 ps higher at the shift inputs' hold: 69741 cells; signoff --only parasitics,electrical,slack pass (setup +67.5 ps, hold +5.2 ps); flat timing func +43.9/+12.7, shift +555.9/+12.7 ps; clocks core_clk 500.2 ps, skew 74.3 ps; 20 chains traced and flushed; reset checks pass; handoff 22 of 22; abstract equal to release 1.1's"
