@@ -126,10 +126,9 @@ Runs
        either taken effect or not. The slave's own assertion on ``pready``
        outside an access phase stays quiet, since the slave may answer a
        dropped access in the cycle it is dropped and the two after, and ID
-       reads correctly after each reset. In the top's run list these checks
-       are made by reset_core, after its second core reset, so that the list
-       has room for the counters run. The partition's list keeps reset_apb as
-       a run of its own.
+       reads correctly after each reset. In both levels' run lists these
+       checks are made by reset_core, after its second core reset, so that
+       the lists have room for the counters run.
    * - hotspot
      - All eight inputs send to output 6 while its line card withholds credit,
        so its output buffer fills. The arbiter's counter for output 6 is held
@@ -442,7 +441,9 @@ Assertions
 ----------
 
 These assertions run in every run. The fixed latencies are checked without
-contention, and the bench reports the largest value it saw.
+contention, and the bench reports the largest value it saw. No assertion
+watches ``apb_pready`` during a core reset. The read sweep of reset_core
+checks it there, and only for the reads that it makes.
 
 ========================================================= ==========================
 assertion                                                 bound
@@ -458,7 +459,6 @@ inputs on one output, transfers at one mux                at most one
                                                           before the next word 0
 ingress words while rx or core logic is in reset          none
 ``egr_take`` while tx or core logic is in reset           none
-``apb_pready`` while core logic is in reset               low
 ``apb_pready`` outside an access phase (at the pins)      never
 deskew pop after the late lane's pointer leaves the       next core_clk edge
 second synchronizer flop
