@@ -148,7 +148,9 @@ Runs
        3 and then 4 cells in each of its VOQs. At each count an idle cell of
        line card 0 is turned into a data header for one VOQ, with a passing
        header check and a failing CRC-32, and a good cell to the same VOQ
-       follows in the next slot. The eight cells sent with 3 held are spread
+       follows in the next slot. With 3 held, a cell beyond the credit
+       follows the good cell in the slot after it, so that its word 0 can
+       meet the good cell still in flight. The eight cells sent with 3 held are spread
        over 900 ns, in which the slots' phase against core_clk drifts by a
        whole core cycle. Then port 0's rx lanes fall silent (empty slots)
        while its line card withholds credit and every input sends to output
@@ -159,7 +161,8 @@ Runs
        after it is kept). CRC_ERR, HDR_ERR, VOQ_DROP, LOST and
        LANE_ERR step as the specification says. A good cell behind a cell
        whose CRC-32 failed is stored and delivered with 2 or 3 cells held,
-       and only those sent beyond the credit with 4 held are dropped, so each
+       and only the cells sent beyond the credit (the good cells with 4 held,
+       and the cells right behind the good cells with 3 held) are dropped, so each
        VOQ of input 0 holds 3, 4 and 4 cells after the three counts. While
        port 0 is silent its egress goes on to exactly LC_CREDIT cells on the
        returned count of the
