@@ -10,12 +10,9 @@ its own M8 and M9 mesh. The cell format, the credit rules and the registers
 are in the interface document, and the reasons for the design are in the
 plan.
 
-Release 1.2 is not yet released (runs/xbar_release_1_2.rst). Unless a figure
-names another run, it is read from the final layouts of its sign-off run 12,
-xbar_port_final_release (the partition, unchanged since release 1.0) and
-xbar_top_sram_gates_5 (the slice), which passed sign-off at both levels.
-The layout since then differs by sixteen delay buffers on the top chains'
-outputs.
+Unless a figure names another run, it is read from the final layouts of
+sign-off run 15, xbar_port_faults_7 (the partition) and xbar_top_faults_8
+(the slice), which passed sign-off at both levels (runs/xbar_faults.rst).
 The slice's abstract (outline, pins and obstructions) is release 1.1's,
 which ``make compare-abstract`` checks.
 
@@ -113,17 +110,17 @@ driving each input and 10 fF on each output.
 clock           period   entry                                 uncertainty   insertion, slow / fast
                                                                 setup, hold
 =============== ======== ===================================== ============= ===========================
-``core_clk``    0.888 ns west edge at the southwest corner     25, 8 ps      538 / 380 ps
-``pN_rxL_clk``  2.0 ns   lane pin, any phase, one frequency    50, 8 ps      at most 189 / 119 ps
+``core_clk``    0.888 ns west edge at the southwest corner     25, 8 ps      500 / 349 ps
+``pN_rxL_clk``  2.0 ns   lane pin, any phase, one frequency    50, 8 ps      at most 181 / 112 ps
                          per port
-``pN_tx_clk``   2.0 ns   lane pin between tx lanes 1 and 2     50, 8 ps      at most 152 / 93 ps
-``pclk``        10 ns    west edge at the southwest corner     300, 8 ps     379 / 274 ps
-``test_clk``    10 ns    west edge, shift only, held low in    300, 8 ps     571 / 391 ps
+``pN_tx_clk``   2.0 ns   lane pin between tx lanes 1 and 2     50, 8 ps      at most 148 / 93 ps
+``pclk``        10 ns    west edge at the southwest corner     300, 8 ps     373 / 265 ps
+``test_clk``    10 ns    west edge, shift only, held low in    300, 8 ps     570 / 389 ps
                          func
 =============== ======== ===================================== ============= ===========================
 
 The insertion delays count from the slice's pin to the last flop or SRAM and
-take in the partitions' own trees. The table "Clocks" gives each clock's
+take in the partitions' own trees (run xbar_top_faults_8). The table "Clocks" gives each clock's
 earliest and latest arrival and skew at both corners. The timing views count
 from the slice's clock pins with no source latency, so the parent adds its own
 latency up to those pins.
@@ -209,7 +206,7 @@ A budget counted from the registers' mean clock arrival is written in the
 hand-off constraints with a ``-reference_pin``, a register clock pin near the
 mean at both corners, so the budget moves with the slice's own insertion
 delay. Sign-off also holds the registers on these port paths within 44.4 ps of
-the mean arrival, and top sign-off run 12 found them within 23.4 ps. The timing derates
+the mean arrival, and top sign-off run 15 found them within 16.3 ps. The timing derates
 are 5% on cells and nets, early and late, and 10% on the SRAMs, which have a
 typical view only.
 
@@ -227,8 +224,8 @@ are the partition's supply pins.
 
 The specification limits the static drop to 3% per rail, and we share it as
 1% inside the partition and 2% in the top, both counted from the bump points.
-At the plan's 0.7 V that is 7 mV and 14 mV. The partition read 0.39%, and
-the top 1.43% on VDD and 1.59% on VSS (sign-off run 12), with 274.6 mW
+At the plan's 0.7 V that is 7 mV and 14 mV. The partition read 0.34%, and
+the top 1.40% on VDD and 1.55% on VSS (sign-off run 15), with 272.3 mW
 on the workload and 2 mW counted for each SRAM. The split uses the whole 3%,
 so the slice leaves nothing for the parent: the bumps must hold the nominal
 supply, and any drop in the package or in a chip grid ahead of the bumps must
@@ -244,14 +241,14 @@ shift on the rising edge of test_clk with ``test_mode`` and ``scan_en`` high.
 Lockup flops on the falling edge join clock domains inside a chain and count
 as bits. The scan flops have an inverted output only, so a chain either
 passes its pattern as shifted in or inverts it. The chain trace of the final
-netlists of release 1.2 (the partition of run xbar_port_final_release and
-the top of run xbar_top_sram_gates_9) reads:
+netlists of sign-off run 15 (the partition of run xbar_port_faults_7 and
+the top of run xbar_top_faults_8) reads:
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts
 ============== ========================== ======= ========= =========
-2N             through port N             2,666   4         no
-2N + 1         through port N             2,665   3         no
+2N             through port N             2,670   4         no
+2N + 1         through port N             2,669   3         no
 16             top, lowest band quarter   1,875   2         yes
 17 to 19       top, upper band quarters   1,875   0         yes
 ============== ========================== ======= ========= =========
@@ -305,7 +302,7 @@ Limits of the views
   nothing over the slice. The partition's abstract obstructs M1 to M6, and
   its supply pins are its M6 straps.
 * Sign-off checked DRC on 287 of the slice's 1,431 windows and 36 of the
-  partition's 72 (sign-off run 12), and its LVS traced metal and
+  partition's 72 (sign-off run 15), and its LVS traced metal and
   vias without extracting devices. The GDS is therefore checked as far as
   that and no further.
 * Timed from the hand-off netlist, parasitics and shift constraints, the
@@ -327,13 +324,17 @@ Known limitations and open items
   that times shift flat must cut them as well.
 * Timing into and out of the SRAMs is typical-only, as above.
 * DRC was run on sampled windows and LVS on metal only, as above.
-* Two mutants of the sign-off draws survive: 97 of the top's control draw
+* Mutants of the sign-off draws survive: 98 of the top's control draw
   (``ing_dest`` held between cells, stuck at 1) and 16 of the partition's
-  (``u_ingress.returned_valid`` stuck at 1). The equivalence checker gave no
-  answer on either. The open tools proved both equal to the RTL at harnesses,
-  97 only where the input buffer reads ``ing_dest`` (runs/function_closure.rst).
-* The bench's twelve runs took 31.8 s in sign-off run 12 and 39.6 s in the
-  release run of 1.1, under the 40 s that the test plan aims at, but 41.1 s
-  and 45 s at 1.1 on loaded machines (doc/test_plan.rst, Run times).
+  (``u_ingress.returned_valid`` stuck at 1), which the equivalence checker
+  left unanswered and the open tools proved equal to the RTL at harnesses,
+  98 only where the input buffer reads ``ing_dest``
+  (runs/function_closure.rst, as 97); and 93 of the top's control draw, the
+  verdict's gate on a VOQ reservation for a word 0 one cycle after a cell's
+  last word, which only a late-resolving synchronizer reaches and the
+  simulation cannot (runs/xbar_faults.rst).
+* The bench's twelve runs took 34.8 s in sign-off run 15, under the 40 s that
+  the test plan aims at, but 45 s and more on loaded machines
+  (doc/test_plan.rst, Run times).
 * A single flow from one input to one output gets about a sixth of the line
   rate, since its VOQ holds four credits (the plan, VOQ loop budget).

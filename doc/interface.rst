@@ -311,21 +311,18 @@ The chains shift on the rising edge of test_clk with ``test_mode`` and
 ``scan_en`` high. Lockup flops on the falling edge join clock domains inside a
 chain and count as bits. The scan flops have only an inverted output, so a
 chain either passes its pattern as shifted in or inverts it, as the table
-gives. These are the chains of the final layouts of release 1.1, the
-partition of run xbar_port_final_release and the ECO'd top of run
-xbar_top_eco_release, as the chain trace reads them. Each chain keeps the
-flops of one clock branch together. The ECO of release 1.1 put each new
-upper counter half right after its lower half, which lengthened chains 16
-and 17; at release 1.0 chains 16 to 19 had 1,651 flops each.
+gives. These are the chains of the final layouts of sign-off run 15, the
+partition of run xbar_port_faults_7 and the top of run xbar_top_faults_8,
+as the chain trace reads them. Each chain keeps the flops of one clock
+branch together.
 
 ============== ========================== ======= ========= =========
 chains         path                       flops   lockups   inverts
 ============== ========================== ======= ========= =========
-2N             through port N             2,666   4         no
-2N + 1         through port N             2,665   3         no
-16             top, lowest band quarter   2,435   2         yes
-17             top, second band quarter   1,763   0         yes
-18 and 19      top, upper band quarters   1,651   0         yes
+2N             through port N             2,670   4         no
+2N + 1         through port N             2,669   3         no
+16             top, lowest band quarter   1,875   2         yes
+17 to 19       top, upper band quarters   1,875   0         yes
 ============== ========================== ======= ========= =========
 
 Registers

@@ -1,12 +1,12 @@
 Release 1.2: sign-off runs 11 to 14
 ===================================
 
-Release 1.2 is not yet signed off by one run. Four runs of
+Sign-off run 15 later signed off these sources together with the mends of
+three RTL faults (runs/xbar_faults.rst). What follows is the record of the
+SRAM clock gates' own runs. Four runs of
 ``make signoff THREADS=12 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record``, each on a
 clean clone with an empty HOME, found one fault each in turn, and the fix of
-the last stands checked by a layout run and partial sign-off runs only. The
-next step is that command on a clean clone of the commit that carries this
-record.
+the last stood checked by a layout run and partial sign-off runs only.
 
 ========= ======== =================================================================
 run       commit   outcome
@@ -148,18 +148,18 @@ Timing, clocks and layout
 
 Sign-off slacks in ps, from each run's figures:
 
-========================== ==================== ====================
-figure                     1.1 (run 10)         1.2 (run 12)
-========================== ==================== ====================
-setup, func SS / TT / FF   +37.2 / +177.0 / +230.5   +19.9 / +141.9 / +210.6
-hold, func SS / TT / FF    +40.2 / +20.1 / +8.4     +51.0 / +31.5 / +12.6
-setup, shift SS / TT / FF  +639.8 / +668.3 / +683.4 +640.0 / +668.5 / +683.6
-hold, shift SS / TT / FF   +40.2 / +20.1 / +8.4     +51.0 / +31.5 / +10.7
-static drop (worse rail)   1.82%                1.59%
-placed cells (top)         69,849               72,854
-cell area (top), um2       8,884.6              9,125.1
-wire length (top), um      1,064,377            1,040,750
-========================== ==================== ====================
+========================== ========================== ==========================
+figure                     1.1 (run 10)               1.2 (run 12)
+========================== ========================== ==========================
+setup, func SS / TT / FF   +37.2 / +177.0 / +230.5    +19.9 / +141.9 / +210.6
+hold, func SS / TT / FF    +40.2 / +20.1 / +8.4       +51.0 / +31.5 / +12.6
+setup, shift SS / TT / FF  +639.8 / +668.3 / +683.4   +640.0 / +668.5 / +683.6
+hold, shift SS / TT / FF   +40.2 / +20.1 / +8.4       +51.0 / +31.5 / +10.7
+static drop (worse rail)   1.82%                      1.59%
+placed cells (top)         69,849                     72,854
+cell area (top), um2       8,884.6                    9,125.1
+wire length (top), um      1,064,377                  1,040,750
+========================== ========================== ==========================
 
 Run 12's layout is byte for byte that of run xbar_top_sram_gates_5, where
 ``make report-clocks`` read core_clk at 518.2 ps of insertion and 83.4 ps of
