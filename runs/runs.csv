@@ -94,3 +94,4 @@ xbar_top_faults_7,2026-12-22,xbar_top,final,30.1,0,12.7,,,,cb10e56,"compare-abst
 xbar_top_faults_8,2026-12-22,xbar_top,final,31.7,0,12.7,,,,adc1d45,"the repair aims 15 ps higher at the shift inputs' hold: 69741 cells; signoff --only parasitics,electrical,slack pass (setup +67.5 ps, hold +5.2 ps); flat timing func +43.9/+12.7, shift +555.9/+12.7 ps; clocks core_clk 500.2 ps, skew 74.3 ps; 20 chains traced and flushed; reset checks pass; handoff 22 of 22; abstract equal to release 1.1's"
 xbar_port_signoff_15,2026-12-23,xbar_port,signoff,47.3,0,18.6,,0,3664.7,aa5cbc5,"SIGNOFF PASS with --record in make signoff from a clean clone (layout xbar_port_faults_7 byte for byte); 26 passed; power 11.08 mW; IR 0.34%; mutants 93.3% / 100% with survivors 16 and 19; bench 33.2 s"
 xbar_top_signoff_15,2026-12-23,xbar_top,signoff,67.5,0,5.2,,0,9075.7,aa5cbc5,"SIGNOFF PASS with --record (layout xbar_top_faults_8 byte for byte); 28 passed; power 272.31 mW; IR 1.40% VDD, 1.55% VSS; 71807 placed cells; mutants 96.7% / 85% with survivors 13, 93, 95, 98; bench 34.8 s; every own check passed (flat timing func +43.9/+12.7, shift +555.9/+12.7 ps; handoff 22 of 22; abstract equal to release 1.1's); exit 0 after 67.6 minutes"
+xbar_port_bench_c2827ca,2026-12-23,xbar_port,signoff,,,,,,,c2827ca,"signoff --only bench,coverage,mutants,gatesim on the layouts of sign-off run 15 with the bench case for mutant 19: all pass; mutants 96.7% / 100%, survivor 16 alone; top --only gatesim 24 of 24; CI on a clean clone passed in 713 s"

@@ -156,8 +156,12 @@ sets the reservation of a stored cell in flight never to make its VOQ full.
 No run had sent a cell beyond the credit while the cell that filled the VOQ
 was in flight. Commit c2827ca adds that to the errors run: on the mutant the
 run fails (the ingress assertion voq_never_over_full fires on port 0's VOQ
-6), and on the RTL the bench passes 57 of 57 items. No sign-off draw has yet
-run on that bench at the partition.
+6), and on the RTL the bench passes 57 of 57 items. On that commit,
+``signoff run --only bench,coverage,mutants,gatesim`` of the partition on
+run 15's layouts passed all four (mutants 96.7% / 100%, survivor 16 alone,
+bench 36.8 s), ``--only gatesim`` of the top passed 24 of 24, and CI
+(``.ci/run`` on a clean clone, 713 s) passed both levels' bench, the top's
+coverage and its mutant draw with the same survivors as run 15.
 
 The top's draw left survivors 13 (the counter carry), 95 and 98 (94 and 97
 before the mend, as at release 1.0) and 93, new in the mended ingress:
